@@ -1,0 +1,187 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets, and reported only faults that they
+could show with a failing case. DR-1 to DR-15 are their findings. DR-16 to
+DR-20 came from a second set of cases worked through the corrected plan and
+its interface decisions. The plan was corrected as stated below, and no
+requirement was eased.
+
+Directed cases run as ``test=directed`` with the case name given. The message
+model and the pipeline model are the two Murphi models of the ordering rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - DR-1
+     - A load needing bytes from two older stores of its own block waited for
+       the older one to drain, which needed a commit, which needed a store of
+       the load's result. Deadlock.
+     - serious
+     - The load replays once per further store, each pass taking the youngest
+       older store for the bytes still missing, and never waits for a drain.
+     - case ``dr1_two_store_merge`` in both predictor states, expecting the
+       merged value and the commit; pipeline model
+   * - DR-2
+     - A trained dependent load of a slot dispatched during a tracker search
+       read a broadcast from before the dispatch, issued early and was
+       violated by its own block's store, on every re-execution.
+     - serious
+     - The broadcast names the slots its search covered, and a load of an
+       uncovered slot waits.
+     - case ``dr2_dispatch_trained_load``, older store held back 20 cycles,
+       expecting no violation; pipeline model
+   * - DR-3
+     - A full slice ignored an arrival younger than all residents, so younger
+       operations held every credit and the head's store never entered.
+     - serious
+     - Any arrival at a full queue reports overflow for the youngest block
+       among the residents and the arrival, and that block's operations are
+       dropped.
+     - case ``dr3_overflow_youngest_arrival``, 256-byte stride, three blocks,
+       head store delayed, expecting an overflow and then the head's commit;
+       message model with a 2-entry queue
+   * - DR-4
+     - A miss to line X overtook an older committed store to X waiting in the
+       L2 arbiter, and the fill left a stale line in the bank.
+     - serious
+     - The arbiter holds a miss behind a waiting store to its line, and L2
+       serves its channel in order.
+     - case ``dr4_miss_behind_store``, checking the load and a later hit to X;
+       message model
+   * - DR-5
+     - Four credits over a loop of up to 6 cycles capped four slices at 2.67
+       operations a cycle before matching losses, against 2.4.
+     - serious
+     - Request and response credits are sized to their loops, 6 at the planned
+       stages and 8 with a station on both legs.
+     - ``test=workload``, ``FIGURE load_throughput`` at least 2.4; case
+       ``dr5_one_slice_rate``, cache-hit loads from all ports to one slice, at
+       least 0.95 loads a cycle over 1,000 cycles
+   * - DR-6
+     - A commit presented while the head's last store was still travelling
+       could either block the channel an overflow flush needs or let a
+       violation name a committed block.
+     - serious
+     - A stores-arrived event per block, sent after the violations its stores
+       raised. Commit is legal only for the head after that event and is
+       accepted at once.
+     - case ``dr6_commit_after_last_store``, with and without an issued
+       younger load on the same doubleword; message model
+   * - DR-7
+     - After a core reset alone, fills still open in L2 landed in a new miss
+       with the same id.
+     - serious
+     - An epoch bit in the L2 id toggles at every core reset, and beats of the
+       old epoch are dropped.
+     - case ``dr7_reset_open_fills``, L2 not reset by ``rst_n``, fill latency
+       20 cycles or more, a miss in the same slice just after the reset
+   * - DR-8
+     - A store's arrival report in flight at a flush marked the store of the
+       slot's next block as arrived, so that block committed without it.
+     - serious
+     - Every operation, report, response and drain carries the slot's
+       generation bit, and old generations are dropped.
+     - case ``dr8_flush_in_flight_arrival``, re-dispatch as soon as
+       ``blk_ready`` allows, checking the commit and the L2 write stream
+   * - DR-9
+     - The slice outline came from synthesized area. Layout adds 12 to 16%,
+       which put a 131 by 100 um slice at 54 to 58% against 53%.
+     - serious
+     - The slice is sized from routed area (135 by 102 um, die about 340 by
+       212 um), and the cell counts are read as placed when ``LSQ_ENTRIES``
+       is set.
+     - placed slice utilisation (utilisation script) and sign-off's
+       ``placed_cells``
+   * - DR-10
+     - A drain freed a store entry at E3 while a load that had selected it at
+       E3 read it at E4, after a new store was written into the row.
+     - serious
+     - A freed entry is reused only after every read launched before its
+       release has completed.
+     - case ``dr10_entry_reuse_forward``, checked against the reference model
+   * - DR-11
+     - A late older store overlapping a load that took its bytes from a
+       younger store reports a violation although the value is correct.
+     - minor
+     - None. The flush is safe and trains the predictor, and the rule stays
+       conservative.
+     - case ``dr11_late_store_younger_forward``, counting the violation event
+   * - DR-12
+     - The ``axi_clk`` tree would be 110 to 160 ps earlier than ``clk`` at FF,
+       so every AXI-to-core bit would need hold buffers.
+     - minor
+     - The ``axi_clk`` tree is given the insertion delay of ``clk``.
+     - flat hold at FF, AXI to core registers, and the hold-buffer count
+   * - DR-13
+     - A slice timing model written with the port driver clocks the spine
+       25 ps late in flat timing.
+     - minor
+     - The slice views are written one corner per session from an SDC without
+       ``set_driving_cell``.
+     - flat hold at FF, slice to spine registers
+   * - DR-14
+     - The spine width was derived from the north pins, which need only
+       47 um.
+     - minor
+     - The 70 um width is kept and derived from the two 20.5 um strips beside
+       the keep-out that carry about 1,100 signals.
+     - top global-route congestion over the keep-out band
+   * - DR-15
+     - The L2 request group and the violation and overflow group were
+       miscounted.
+     - minor
+     - The counts are corrected in the specification's tables.
+     - floorplan pin count
+   * - DR-16
+     - A committed store still waiting in the L2 arbiter was dropped when its
+       slot was dispatched again.
+     - serious
+     - The committed event, and the slot's release, wait until L2 has
+       accepted the block's last store and every slice has finished its
+       drain.
+     - case ``dr16_commit_l2_stall``, ``l2_req_ready`` low 50 cycles and
+       immediate re-dispatch, checking the L2 write stream
+   * - DR-17
+     - An operation held on a port across a flush joined the slot's next
+       block.
+     - serious
+     - Operations accepted for a slot not in flight are dropped. The array
+       offers a block's operations only after its dispatch and re-dispatches a
+       flushed slot only after its held operations are accepted.
+     - case ``dr17_held_op_across_flush``, store of slot 3 held behind a full
+       ingress, flush, accept, re-dispatch, no trace of the old store
+   * - DR-18
+     - A draining store wrote a way that a fill for another line of the set
+       had just replaced.
+     - serious
+     - The victim's valid bit is cleared when the miss is sent, a drain writes
+       the bank only if its way is still valid, and one miss per set is
+       outstanding.
+     - case ``dr18_fill_replaces_draining_way``, partial store to A draining
+       while B fills A's way, checking later loads of A and B
+   * - DR-19
+     - Two core resets close together let a fill from before the first be
+       taken for a new line after the second, because the epoch had returned
+       to its old value.
+     - serious
+     - Integration rule on the ``rst_n`` source, asserted by the testbench's
+       L2 model.
+     - case ``dr19_double_reset_open_read``, two resets at the allowed
+       interval with a read outstanding
+   * - DR-20
+     - Skew between the ``clk`` and ``axi_clk`` pins was left out of hold
+       sign-off.
+     - minor
+     - A 10 ps pin skew budget is added to the setup and hold uncertainty of
+       paths between the two clocks and stated in the integration notes.
+     - flat hold at FF on paths between ``clk`` and ``axi_clk``

@@ -1,0 +1,879 @@
+=========================
+Estella-LSQ specification
+=========================
+
+Estella-LSQ is the load-store queue and L1 data cache of one compute array in
+a dataflow spatial accelerator, which carries sixteen of them. Four identical
+slices each hold a share of the queue and an 8 KB two-way write-through bank.
+A central spine connects them to the compute array in the north, to L2 and the
+AXI4-Lite bus in the south, and to each other. Memory operations are
+interleaved across the slices on line address, so every access to one line
+meets one slice, and program order is checked in that slice from the
+operation's 8-bit token. The scheme follows the distributed,
+address-interleaved data tiles of the TRIPS prototype in *Distributed
+Selective Re-Execution for EDGE Architectures* (section 3.3, The TRIPS
+Processor, and section 3.3.2, Dependence Prediction in the DT). Selective
+re-execution is not implemented. A violation is reported, and the compute
+array flushes the block.
+
+The ports and registers, and what is seen at them, are specified in the
+interface document. The design is implemented in ASAP7 at 0.9 GHz.
+
+Levels
+======
+
+The design has two levels. The slice is hardened once and placed four times,
+and the spine is the top level's own logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 22 34 10 10
+
+   * - level
+     - module
+     - sign-off configuration
+     - contents
+     - cells
+     - macros
+   * - top
+     - ``lsq_top``
+     - ``signoff/lsq_top.toml``
+     - ``lsq_spine``, ``u_slice0`` to ``u_slice3``
+     - 14,000 of its own
+     - 28 in the slices
+   * - slice
+     - ``lsq_slice``
+     - ``signoff/lsq_slice.toml``
+     - queue, age matrix, comparators, predictor, bank
+     - 24,000
+     - 7
+
+The cell counts are as placed. Each level's limits stand in
+``signoff/NAME.limits.toml``. Slice k owns every line whose address bits [7:6]
+equal k.
+
+.. list-table:: Parameters in ``lsq_pkg``
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - parameter
+     - value
+     - meaning
+   * - ``LSQ_ENTRIES``
+     - 32
+     - queue entries of one slice, 32 to 48
+   * - ``PORTS``
+     - 4
+     - request and response ports
+   * - ``SLICES``
+     - 4
+     - slices
+   * - ``SLOTS``
+     - 8
+     - blocks in flight
+   * - ``BLOCK_OPS``
+     - 32
+     - operations of one block at most
+
+``LSQ_ENTRIES`` is set after the first synthesis, as described in `Sizes and
+margins`_.
+
+Data flow
+=========
+
+An operation accepted on a request port enters that port's ingress queue and
+is tagged with its slot's generation bit. The request crossbar sends it to the
+slice that owns its line, where it is registered into the slice's request
+buffer and then passes the arrival stage. There its token is compared with
+every valid entry, its doubleword and mask are matched against every entry,
+and it is written into the queue. A load predicted independent reads the bank
+and the store data macro at once, merges the bytes of the youngest older
+overlapping store over the bank's data, and sends its response to the spine,
+where the response crossbar returns it to its port. A store writes its data
+into the store data macro and reports its arrival to the spine.
+
+The spine's store tracker counts arrived stores against each block's store
+mask and broadcasts the oldest store not yet arrived, which predicted-dependent
+loads wait for. When every store of a block has arrived, the commit sequencer
+sends the stores-arrived event. At commit each slice drains the block's stores
+in token order into its bank and on to the spine's L2 arbiter, which sends
+them to L2 in global token order. Load misses go to L2 through the same
+arbiter, and the fill beats come back by id to the slice that asked.
+
+Spine
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - unit
+     - module
+     - function
+   * - ingress queues
+     - ``lsq_ingress``
+     - One per port, 4 entries, registered at the pins. Operations of a slot
+       not in flight are dropped on acceptance, and the rest are tagged with
+       their slot's generation bit.
+   * - request crossbar
+     - ``lsq_request_xbar``
+     - Each cycle matches ports to slices by credit. A port offers its oldest
+       entry for each slice, so a blocked slice does not hold the others, and
+       operations of one port to one slice keep their order.
+   * - response crossbar
+     - ``lsq_response_xbar``
+     - Gathers slice responses into the four port output registers, with a
+       6-entry buffer per slice returned by credits.
+   * - store tracker
+     - ``lsq_store_tracker``
+     - Holds each slot's store mask and arrived mask and broadcasts the token
+       of the oldest store not yet arrived, with the slots its search covered.
+   * - commit sequencer
+     - ``lsq_commit_seq``
+     - Slot states and generation bits, head and tail, dispatch, commit and
+       flush, and the block events.
+   * - L2 arbiter
+     - ``lsq_l2_arbiter``
+     - Merges misses and committed stores onto the L2 request channel, stores
+       in global token order, holds a miss behind a waiting store to its line,
+       and routes fill beats by id.
+   * - AXI4-Lite registers
+     - ``lsq_axi_regs``
+     - Control and command registers, and the read path of status and
+       counters.
+   * - wrappers
+     - ``lsq_sync``, ``lsq_clock_gate``
+     - Synchronizers and clock gates.
+
+Slice
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - unit
+     - module
+     - function
+   * - input
+     - ``lsq_slice_input``
+     - Registers every spine signal and holds the 6-entry request buffer
+       returned by credits.
+   * - queue
+     - ``lsq_queue``
+     - ``LSQ_ENTRIES`` entries with token, generation, doubleword address,
+       mask, hash and state, and the arrival stage.
+   * - age matrix
+     - ``lsq_age_matrix``
+     - One row per entry, written from the token compare at allocation.
+   * - predictor
+     - ``lsq_dep_predictor``
+     - 1,024 one-bit entries indexed by the hash, set by a violation in this
+       slice, cleared every 65,536 cycles when enabled and by command.
+   * - store data
+     - ``lsq_store_data``
+     - The 64x64 two-port macro behind its wrapper, one row per entry, with a
+       bit write mask formed from the byte mask.
+   * - bank
+     - ``lsq_cache_bank``
+     - Tag and data macros behind their wrappers, valid and LRU flip-flops,
+       hit and way select, read-modify-write.
+   * - misses
+     - ``lsq_miss_unit``
+     - Two line misses, each filled in eight beats.
+   * - drain
+     - ``lsq_drain``
+     - Drains a committed block's stores in token order to the bank and the
+       spine.
+
+The age matrix is written once per entry. The relative order of two tokens in
+flight does not change when the head moves, so a row stays correct until its
+entry is freed. The predictor follows the 1,024-entry one-bit predictor of the
+TRIPS data tile, but is cleared on a cycle count rather than a block count.
+
+Spine to slice
+==============
+
+Every signal between the spine and a slice is registered at both ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 14 8
+
+   * - group
+     - signals
+     - direction
+     - width
+   * - request
+     - ``req_valid``, ``req_store``, ``req_addr[31:3]``, ``req_data[63:0]``,
+       ``req_mask[7:0]``, ``req_token[7:0]``, ``req_gen``, ``req_hash[9:0]``,
+       ``req_port[1:0]``
+     - to slice
+     - 124
+   * -
+     - ``req_credit``
+     - to spine
+     - 1
+   * - response
+     - ``rsp_valid``, ``rsp_port[1:0]``, ``rsp_token[7:0]``, ``rsp_gen``,
+       ``rsp_data[63:0]``
+     - to spine
+     - 76
+   * -
+     - ``rsp_credit``
+     - to slice
+     - 1
+   * - slot state
+     - ``slot_active[7:0]``, ``slot_gen[7:0]``, ``head_slot[2:0]``
+     - to slice
+     - 19
+   * - tracker
+     - ``oldest_valid``, ``oldest_token[7:0]``, ``covered[7:0]``
+     - to slice
+     - 17
+   * - store arrival
+     - ``arr_valid``, ``arr_token[7:0]``, ``arr_gen``
+     - to spine
+     - 10
+   * - violation and overflow
+     - ``evt_valid``, ``evt_overflow``, ``evt_token[7:0]``, ``evt_gen``,
+       ``evt_hash[9:0]``
+     - to spine
+     - 21
+   * - commit
+     - ``commit_valid``, ``commit_slot[2:0]``
+     - to slice
+     - 4
+   * - drain
+     - ``drain_valid``, ``drain_addr[31:3]``, ``drain_data[63:0]``,
+       ``drain_mask[7:0]``, ``drain_token[7:0]``, ``drain_gen``,
+       ``drain_done``
+     - to spine
+     - 112
+   * -
+     - ``drain_credit``
+     - to slice
+     - 1
+   * - miss
+     - ``miss_valid``, ``miss_addr[31:6]``, ``miss_id``
+     - to spine
+     - 28
+   * -
+     - ``miss_credit``
+     - to slice
+     - 1
+   * - fill
+     - ``fill_valid``, ``fill_data[63:0]``, ``fill_miss``, ``fill_last``
+     - to slice
+     - 67
+   * - configuration
+     - ``cfg_pred_en``, ``cfg_pred_auto``, ``cfg_pred_clear``
+     - to slice
+     - 3
+   * - counts
+     - ``stat_hit``, ``stat_miss``
+     - to spine
+     - 2
+   * - clock, reset, scan
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+     - to slice
+     - 12
+   * -
+     - ``scan_out[7:0]``
+     - to spine
+     - 8
+
+The total is 507 signals a slice.
+
+Credits
+-------
+
+Four channels are flow-controlled by credits. The sender keeps a counter,
+loaded with the receiver's depth at reset, that a transfer decrements and a
+credit pulse increments, and it sends only while the counter is above zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - channel
+     - sender
+     - credits
+     - credit returned when
+   * - request
+     - spine
+     - 6
+     - an operation leaves the slice's request buffer, or is dropped there
+   * - response
+     - slice
+     - 6
+     - a response leaves the spine's buffer for this slice, or is dropped
+   * - drain
+     - slice
+     - 4
+     - a store leaves the spine's drain queue for this slice
+   * - miss
+     - slice
+     - 2
+     - a miss leaves the spine's miss queue for this slice
+
+Generations and flush
+---------------------
+
+Each slot has a generation bit that toggles at dispatch. ``slot_active`` and
+``slot_gen`` carry the commit sequencer's current state of every slot to the
+slices in every cycle. Every operation, entry, response, arrival report,
+violation report and drain carries ``{slot, generation}``, and one whose slot
+is not active or whose generation differs is dropped. This is the flush. The
+spine applies the same test to every report it receives and to its own
+queues, so nothing of a flushed block reaches a port from the second edge
+after the flush.
+
+The generation is a single bit, so no item may survive two dispatches of its
+slot. ``blk_ready`` stays low for 8 cycles after a flush (``FLUSH_CLEAN``),
+which covers the path from the commit sequencer through the spine and slice
+registers to the purge of the request buffer, the queue and the response
+buffers.
+
+Tracker broadcast
+-----------------
+
+A store counts as arrived only when its slice reports it on ``arr_valid``,
+after it has been written into the queue and checked, never when it passes the
+ingress. The tracker searches the slots in flight for the oldest store whose
+mask bit is set and whose arrived bit is not, and broadcasts
+``oldest_valid``, ``oldest_token`` and ``covered``, the set of slots that the
+search included. ``oldest_valid`` 0 means that no covered slot has a store
+unarrived. The search may take two cycles.
+
+A late broadcast is conservative for arrivals, which only shrink the set, but
+not for a slot dispatched during the search. A waiting load of an uncovered
+slot is therefore treated as having an older store unarrived. When a load's
+slot is covered, every older slot is covered too, because older slots were
+dispatched before it. A waiting load proceeds when its slot is covered and
+either ``oldest_valid`` is 0 or ``oldest_token`` is younger than the load.
+
+Arrival reports and events
+--------------------------
+
+A store's violation report, when it has one, is sent in the same cycle as its
+arrival report or earlier, and the commit sequencer queues a violation ahead of
+a stores-arrived event of the same cycle. The stores-arrived event of a block
+is therefore sent after every violation that its stores raised. The commit
+sequencer queues events and sends at most one a cycle, dropping queued events
+of a flushed block.
+
+Commit and drain
+----------------
+
+A commit is a ``commit_valid`` pulse naming the head's slot. Each slice drains
+its stores of that block in LSID order. A drain looks up the tag, writes the
+data macro when the way it hit is still valid at the write (by
+read-modify-write where the mask is partial), and then sends the store on the
+drain channel. When a slice has sent every store of the block, or at once when
+it holds none, it pulses ``drain_done``. The L2 arbiter knows the next LSID
+from the block's store mask and takes that store from whichever slice
+presents it. The committed event is sent, and the slot freed, after L2 has
+accepted the block's last store and all four slices have pulsed
+``drain_done``.
+
+Misses and fills
+----------------
+
+A slice sends a miss on ``miss_valid`` with the line address and the index of
+its miss register. The spine forms ``l2_req_id`` from the epoch, the slice
+number and ``miss_id``. It routes each fill beat of the current epoch to the
+slice in the id, with ``fill_miss`` naming the register, and drops beats of
+the other epoch.
+
+Ordering rules
+==============
+
+Arrival stage
+-------------
+
+The arrival stage completes in one cycle for every arriving or replayed
+operation. It compares the token with every valid entry and writes the new
+age-matrix row, matches the doubleword and mask against every entry, selects
+the youngest older overlapping store for a load, and for a store selects the
+oldest younger issued load that overlaps it. The entry is written at the end
+of the same cycle, so the next operation sees it. One operation passes the
+stage per cycle, and replays take precedence over new arrivals.
+
+Forwarding and replay
+---------------------
+
+A load predicted independent reads at once. It takes the bytes of the youngest
+older overlapping store and the rest from the bank. If an older store covers
+some of the bytes still missing, the load replays once for each further store,
+and each pass takes the youngest older store that overlaps the bytes still
+missing. A load never waits for a drain. A load served by the bank alone or by
+one store meets the latency of `Pipeline and latency`_.
+
+Predictor and dependent loads
+-----------------------------
+
+The predictor is read with the hash in the arrival stage. A load predicted
+dependent is held in its entry until the tracker broadcast shows no older
+store unarrived, and is then replayed through the arrival stage. With
+``cfg_pred_en`` low every load is predicted independent. A clear by command,
+or by the 65,536-cycle count when ``cfg_pred_auto`` is high, takes every bit
+to 0 in one cycle and wins over a violation's training in the same cycle.
+
+Violations
+----------
+
+A store writes its data into the store data macro on arrival and reports its
+arrival. A store that finds an issued younger overlapping load reports a
+violation for the oldest such load, with its token and hash, and sets the
+predictor bit at that load's hash. A load has issued from its first pass
+through the arrival stage while predicted independent, or from its first pass
+after waiting, until its block commits or is flushed. A violation is reported
+even when the load took the bytes from a store younger than the arriving one.
+The flush is unnecessary then but safe, and it trains the predictor.
+
+Overflow
+--------
+
+Any arrival at a full queue reports overflow for the youngest block among the
+residents and the arrival, including the arrival's own block. Operations of
+the named block are dropped in that slice from then on until the flush, which
+frees their credits. A block holds at most 32 operations, so with 32 or more
+entries the oldest block always fits and an overflow never names the head.
+Entries waiting for reuse do not count as full, and the arrival waits in the
+request buffer for them.
+
+Flush
+-----
+
+A flush removes the block's entries in every slice, its operations in the
+ingress queues, request buffers and pipelines, and its responses that have not
+reached a port, by the generation test of `Generations and flush`_. Fills of
+its misses complete and install their lines. The slot is dispatched again only
+after ``blk_ready`` rises.
+
+Drain and entry reuse
+---------------------
+
+Load entries are freed at their block's commit, and store entries after their
+drain has written the bank and been sent to the spine. An entry freed by a
+drain or a flush is not allocated again until every store data read launched
+before it was freed has completed, to avoid a forwarding load reading a new
+store's data.
+
+Misses
+------
+
+The bank is write-through without write-allocate. A load that misses takes a
+free miss register when its set has no miss outstanding, clears the valid bit
+of the victim way (the LRU way) before the read is sent, and waits. A load to a
+line with a fill outstanding, or that misses in a set with a fill outstanding,
+waits, and so does a load that finds both miss registers busy. Waiting loads
+replay when a fill completes. Fill beats take the bank first and are always
+accepted. The tag and valid bit are written with the last beat.
+
+A drain to a line whose fill is outstanding waits for the fill. A drain whose
+way has been invalidated by a later miss writes L2 only. The L2 arbiter holds
+a miss while a store to the same line waits ahead of it, and L2 serves its
+channel in order, so a fill always holds every committed store to its line.
+When misses and stores both wait and neither is held, the arbiter alternates
+between them.
+
+Pipeline and latency
+====================
+
+An uncontended cache-hit load predicted independent, with edges counted from
+the one that accepts it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - edge
+     - where
+     - what
+   * - E0
+     - spine ingress
+     - accepted into the ingress queue
+   * - E1
+     - spine crossbar
+     - matched to its slice and registered toward it
+   * - E2
+     - slice input
+     - registered in the slice
+   * - E3
+     - slice arrival
+     - compare, select, predictor read and entry write, tag and data macro
+       addresses captured
+   * - E4
+     - slice bank
+     - tag compare and way select registered, store data macro address
+       captured
+   * - E5
+     - slice merge
+     - forwarded bytes merged and the response registered at the slice output
+   * - E6
+     - spine response
+     - registered in the spine
+   * - E7
+     - spine port
+     - through the response crossbar, ``rsp{p}_valid`` high from this edge
+
+Every slice has the same stages, so the latency is 7 cycles from each, against
+the specification's limit of 11. No station is planned on the broadcasts or
+the response gather. The four spare cycles allow one more register on each leg
+to the farthest slice if placement needs it.
+
+Throughput
+----------
+
+Each slice's arrival stage takes one operation per cycle. The request credit
+returns 4 cycles after its entry is freed at the planned stages (slice output
+register, spine input register, crossbar match, slice input register), 5 with
+a registered counter and 6 with a station as well. With 6 credits a slice
+takes one operation in every cycle in each case, while 4 credits at a 6-cycle
+loop would cap a slice at 0.67 a cycle and four slices at 2.67 before matching
+losses. The response buffer of each slice in the spine is sized the
+same way for the same loop.
+
+With cache-hit loads spread at random over the slices on all four ports, the
+crossbar's per-slice offers sustain about 3 operations a cycle, against the
+specification's 2.4. A plain first-in, first-out ingress would be bounded by
+head-of-line blocking at 2.62. The workload run of the testbench prints
+``FIGURE load_throughput`` and the latency run prints ``FIGURE hit_latency``.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - clock
+     - source
+     - func
+     - shift
+   * - ``clk``
+     - port ``clk``
+     - 1.111 ns
+     - 10 ns
+   * - ``axi_clk``
+     - port ``axi_clk``, ``clk`` divided by 2, rising edges aligned
+     - 2.222 ns
+     - 10 ns
+
+The chip's clock generator divides ``clk`` and supplies both, so the AXI domain
+gets its clock at the boundary and the two domains are synchronous. Paths
+between them are timed, not synchronized. Only the AXI registers in the spine
+are on ``axi_clk``, and the slices have ``clk`` only. The ``axi_clk`` tree is
+given the insertion delay of the ``clk`` tree, so that the paths between the
+domains need no hold buffers for tree skew.
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
+active low and asynchronous at the pin. Each passes a two-stage ``lsq_sync``
+in its own domain, and every flip-flop takes a synchronous reset from it or
+none, because ASAP7 has no scan flip-flop with an asynchronous reset. The spine
+registers the core reset once more before it reaches each slice. A third
+``lsq_sync`` brings ``axi_rst_n`` into the core domain, where it clears the
+epoch bit while both resets are asserted. The valid and LRU bits and the
+predictor are flip-flops, so a reset clears them in one cycle.
+
+The modes are ``func`` and ``shift``. Scan is full, with muxed scan
+flip-flops, driven by ``scan_en``, ``test_mode``, ``scan_in`` and
+``scan_out``. Each slice has 8 chains, declared in its RTL so that its LEF and
+RTL agree. The spine has 6 chains on ``clk`` and 2 chains of its own for the
+AXI-domain flip-flops, and every chain reaches a top-level port. In ``shift``
+both clock ports carry the 100 MHz scan clock, ``scan_en`` and ``test_mode``
+are 1, and every ``lsq_clock_gate`` passes the clock through its test enable,
+which is driven from ``test_mode``.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - macro
+     - a slice
+     - use
+     - organisation
+   * - ``fakeram_256x64``
+     - 4
+     - data
+     - Way w in macros 2w and 2w+1, selected by address bit 13. Row
+       ``{addr[12:8], addr[5:3]}``.
+   * - ``fakeram7_64x21``
+     - 2
+     - tags
+     - One per way, row ``addr[13:8]``. Tag ``addr[31:14]`` in bits [17:0],
+       bits [20:18] written as zero.
+   * - ``fakeregfile_64x64``
+     - 1
+     - store data
+     - Row is the queue entry. One write and one read port.
+
+The 64-byte line gives 64 sets in each 4 KB way. Address bits [7:6] choose the
+slice and take no part in the set. A load reads both ways' tag macros and the
+data macro of each way that address bit 13 selects, and picks the way one
+cycle later. The data macros have no write mask, so a partial store costs a
+read and a write. The platform's ``fakeregfile`` model has the wrong ports and
+is replaced by the project's own model of the same size. Every macro is behind
+its wrapper (``lsq_sram_256x64``, ``lsq_sram_64x21``, ``lsq_regfile_64x64``).
+The macros sum to 3,166 um2 a slice.
+
+Floorplan
+=========
+
+The die is a rectangle of about 340 by 212 um, 1.6 to 1, with the spine
+running north to south between two columns of slices. Each slice is 135 by
+102 um, the spine is 70 um wide, and an 8 um channel separates the northern
+and southern slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20
+
+   * - instance
+     - place
+     - orientation
+   * - ``u_slice0``
+     - north-west
+     - R0
+   * - ``u_slice1``
+     - north-east
+     - MY
+   * - ``u_slice2``
+     - south-west
+     - MX
+   * - ``u_slice3``
+     - south-east
+     - R180
+
+One LEF serves all four. Its pins lie on the spine-facing edge only, on M4 and
+M6, clustered toward the LEF's south end, so that after the flips every copy's
+pins sit near the die's horizontal centre line. A pin order file fixes their
+order along the edge, and the slice and the top both read it. Each slice's
+clock pin is inside its cluster.
+
+In each slice the data and tag macros stand in two columns against the outer
+edge, one column per way with two data macros and one tag macro. They are
+flipped so that their pins face the logic, with a channel for the outer
+column's pins. The store data macro sits beside the queue.
+
+The spine places its ingress queues along the north edge, the crossbars,
+tracker and commit sequencer in the middle between the four pin clusters, and
+the L2 arbiter and AXI registers at the south. The ``clk`` pin is in the middle
+of the spine's south edge. The compute-array ports are on the north edge of
+the spine, and L2, AXI, clocks, resets and test are on its south edge.
+
+The chip's thermal and process monitor needs a keep-out of 25 by 25 um with a
+2 um halo, centred in the spine one third of the die height up from the south
+edge. Placement and M1 to M5 routing are blocked over the 29 by 29 um box. It
+leaves 20.5 um of spine on each side, beside the lower part of the southern
+slices' pin clusters, and signals pass it there or above it on M6 and M7.
+
+Routing and power
+=================
+
+Signal routing uses M1 to M6 in the slice and M1 to M7 at the top. M8 and M9
+carry power. The slice's supply pins are its M6 straps, and the top drops to
+them through M7.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add: 1% in the slice and 2% at the top. The analysis takes 1.5 mW
+for each 256x64 macro and 0.5 mW for each smaller one, 7.5 mW a slice. The top
+is fed on M9 at VDD and VSS bumps in a checkerboard, on a 40 um grid centred on
+the die (columns at 20, 60, 100 and 140 um either side of the centre, rows at
+the centre and 40 and 80 um either side).
+
+Timing budgets
+==============
+
+The core clock is timed at SS 0.63 V 100 C and, for hold, also at FF, with
+5% OCV derates. Setup uncertainty is 35 ps and hold uncertainty 8 ps. On paths
+between ``clk`` and ``axi_clk`` the 10 ps pin skew budget is added to both (45
+and 18 ps). At most 25% of cells are SLVT.
+
+.. list-table:: Port budgets at the top
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - ports
+     - edge
+     - clock
+     - input and output delay
+   * - requests, responses, block control, block events
+     - north
+     - ``clk``
+     - 555 ps
+   * - L2 request and fill
+     - south
+     - ``clk``
+     - 450 ps
+   * - AXI4-Lite
+     - south
+     - ``axi_clk``
+     - 890 ps
+
+Budgets are input and output delays against the mean clock arrival at the
+registers. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output
+sees 4 fF.
+
+Every signal between spine and slice is registered at both ends. The first
+slice budget gives the outside 65% of the period (0.722 ns) and the slice 35%
+(0.389 ns), the same for all four copies, so one budget set holds on both
+sides of the spine. It is revised once, from the first flat run. The slice's
+views are written one corner per session from an SDC without
+``set_driving_cell``, because the timing model would otherwise count the
+driver into every arc and clock the spine late against the slices. The top
+tree balances to the clock latency in the slice's timing model.
+
+The paths expected to bind are the arrival stage (about 22 logic levels, which
+closes in LVT and not in RVT at SS, with little margin at 48 entries), the
+crossbar match with its 16-to-1 data multiplexer, the response crossbar into
+the port registers, and the tracker's search over 256 tokens, which is allowed
+two cycles.
+
+Sizes and margins
+=================
+
+.. list-table:: Cell estimates
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - unit
+     - level
+     - cells
+   * - queue, age matrix, comparators, selects
+     - slice
+     - 10,000
+   * - predictor
+     - slice
+     - 2,500
+   * - bank control, misses, drain
+     - slice
+     - 5,000
+   * - input, output and pipeline registers
+     - slice
+     - 4,500
+   * - wrappers and clock gates
+     - slice
+     - 2,000
+   * - ingress queues
+     - spine
+     - 3,500
+   * - request and response crossbars
+     - spine
+     - 4,000
+   * - tracker and commit sequencer
+     - spine
+     - 3,000
+   * - L2 arbiter, AXI registers, counters
+     - spine
+     - 3,500
+
+Queue entries
+-------------
+
+A block holds up to 32 operations, and all of them may address one line and
+so meet one slice. With fewer than 32 entries the oldest block alone could
+fill a slice, and the overflow rule would then flush the head and repeat
+forever. ``LSQ_ENTRIES`` therefore stays at 32 or more. The arrival stage
+closes with little margin at 48, which bounds it from above. It is set after
+the first synthesis to bring the placed slice nearest 24,000 cells, allowing
+for the 12 to 16% that layout adds.
+
+Credit depths
+-------------
+
+Request and response credits are 6, which covers the loop derived in
+`Throughput`_ with a registered counter and a station. They rise to 8 if a
+station is added on both legs. Drain credits are 4. The L2 channel takes one
+write a cycle for all four slices together, so a slice's drain never needs
+more than the 4-cycle loop at full rate. Miss credits are 2, one per miss
+register.
+
+Slice area
+----------
+
+The first estimate, corrected from the first routed slice, gives about
+3,600 um2 of cells after scan and 12 to 16% more for hold buffers on the
+macro inputs and scan paths, taps, port buffers and the clock tree, about
+4,100 um2. With 3,166 um2 of macros that is about 7,300 um2, and at 53%
+utilisation about 13,800 um2, or 135 by 102 um. The slice is sized from routed
+area rather than synthesized area, because layout adds those 12 to 16%, mostly
+as hold buffers on the 496 macro inputs whose fakeram views need 50 ps of
+hold.
+
+Pin counts
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - group
+     - pins
+     - edge
+   * - requests, 4 ports of 125
+     - 500
+     - north
+   * - responses, 4 ports of 73
+     - 292
+     - north
+   * - block control and events
+     - 63
+     - north
+   * - L2 request and fill
+     - 182
+     - south
+   * - AXI4-Lite
+     - 106
+     - south
+   * - clocks, resets and test
+     - 86
+     - south
+
+The north edge carries 855 pins. At two tracks' pitch on M5 (96 nm) and M7
+(128 nm) they need about 47 um of the spine's 70 um. Each slice's 507 pins at
+two tracks' pitch on M4 (96 nm) and M6 (128 nm) need about 28 um of its
+102 um edge.
+
+Spine width
+-----------
+
+The spine width is set by the keep-out, not by the north pins. About 1,100
+signals run north to south past the 29 um box, and a 70 um spine leaves two
+strips of 20.5 um for them on M1 to M5, with M6 and M7 free over the box. The
+outer slice width then gives a die width of 2 x 135 + 70 = 340 um, and two
+slices and the channel a height of 2 x 102 + 8 = 212 um.
+
+Verification
+============
+
+The self-checking top-level testbench plays the compute array, L2 and the AXI
+master from the interface document. It checks every load of a committed block
+against sequential execution in token order over its own L2 image, and the L2
+write stream against global token order. Its L2 model is not reset by
+``rst_n`` and asserts the integration rule on reset spacing. The bench and its
+reference model are written from this specification and the interface
+document by someone other than the RTL's author.
+
+Model check
+===========
+
+The ordering rules were model-checked with Murphi before the queue RTL was
+written, with one model of the messages between compute array, spine and two
+slices and one of a slice's arrival, replay and drain pipeline cycle by cycle.
+The models, what they check, what they leave out and the decisions taken while
+writing them are described in the model-check chapter of this manual. Each
+counterexample they found is a directed case of the testbench.
+
+RTL freeze
+==========
+
+The RTL is not frozen yet. Until it is, ports, parameters and budgets may
+still change, and a change to the architecture is reviewed as the plan was.
+At freeze the outline joins the locked limits and coverage is added to the
+checks run on every landing.
