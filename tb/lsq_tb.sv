@@ -1,0 +1,1708 @@
+`timescale 1ns/1ps
+
+module lsq_tb;
+  import lsq_pkg::*;
+  import lsq_tb_pkg::*;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_CMD = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_COMMITS = 12'h010;
+  localparam logic [11:0] ADDR_VIOLATIONS = 12'h014;
+  localparam logic [11:0] ADDR_OVERFLOWS = 12'h018;
+  localparam logic [11:0] ADDR_FLUSHES = 12'h01C;
+  localparam logic [11:0] ADDR_LOAD_HITS = 12'h020;
+  localparam logic [11:0] ADDR_LOAD_MISSES = 12'h024;
+  localparam logic [31:0] ID_VALUE = 32'h4C53_5101;
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  // clocks and resets
+  logic clk = 0;
+  logic axi_clk = 0;
+  logic rst_n = 0;
+  logic axi_rst_n = 0;
+  real  period_ns = 1.111;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // design ports
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic [3:0]       req_valid;
+  logic [3:0]       req_ready;
+  logic [3:0]       req_store;
+  logic [3:0][31:0] req_address;
+  logic [3:0][63:0] req_data;
+  logic [3:0][7:0]  req_mask;
+  logic [3:0][7:0]  req_token;
+  logic [3:0][9:0]  req_hash;
+  logic [3:0]       rsp_valid;
+  logic [3:0][63:0] rsp_data;
+  logic [3:0][7:0]  rsp_token;
+  logic        blk_valid;
+  logic        blk_ready;
+  logic [1:0]  blk_cmd;
+  logic [2:0]  blk_slot;
+  logic [31:0] blk_store_mask;
+  logic        blk_evt_valid;
+  logic [1:0]  blk_evt_kind;
+  logic [2:0]  blk_evt_slot;
+  logic [7:0]  blk_evt_token;
+  logic [9:0]  blk_evt_hash;
+  logic        l2_req_valid;
+  logic        l2_req_ready;
+  logic        l2_req_write;
+  logic [31:0] l2_req_addr;
+  logic [63:0] l2_req_data;
+  logic [7:0]  l2_req_mask;
+  logic [3:0]  l2_req_id;
+  logic        l2_fill_valid;
+  logic        l2_fill_ready;
+  logic [63:0] l2_fill_data;
+  logic [3:0]  l2_fill_id;
+  logic        l2_fill_last;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+
+  lsq_top dut (
+    .clk            (clk),
+    .axi_clk        (axi_clk),
+    .rst_n          (rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out),
+    .req0_valid     (req_valid[0]),
+    .req0_ready     (req_ready[0]),
+    .req0_store     (req_store[0]),
+    .req0_addr      (req_address[0]),
+    .req0_data      (req_data[0]),
+    .req0_mask      (req_mask[0]),
+    .req0_token     (req_token[0]),
+    .req0_hash      (req_hash[0]),
+    .req1_valid     (req_valid[1]),
+    .req1_ready     (req_ready[1]),
+    .req1_store     (req_store[1]),
+    .req1_addr      (req_address[1]),
+    .req1_data      (req_data[1]),
+    .req1_mask      (req_mask[1]),
+    .req1_token     (req_token[1]),
+    .req1_hash      (req_hash[1]),
+    .req2_valid     (req_valid[2]),
+    .req2_ready     (req_ready[2]),
+    .req2_store     (req_store[2]),
+    .req2_addr      (req_address[2]),
+    .req2_data      (req_data[2]),
+    .req2_mask      (req_mask[2]),
+    .req2_token     (req_token[2]),
+    .req2_hash      (req_hash[2]),
+    .req3_valid     (req_valid[3]),
+    .req3_ready     (req_ready[3]),
+    .req3_store     (req_store[3]),
+    .req3_addr      (req_address[3]),
+    .req3_data      (req_data[3]),
+    .req3_mask      (req_mask[3]),
+    .req3_token     (req_token[3]),
+    .req3_hash      (req_hash[3]),
+    .rsp0_valid     (rsp_valid[0]),
+    .rsp0_data      (rsp_data[0]),
+    .rsp0_token     (rsp_token[0]),
+    .rsp1_valid     (rsp_valid[1]),
+    .rsp1_data      (rsp_data[1]),
+    .rsp1_token     (rsp_token[1]),
+    .rsp2_valid     (rsp_valid[2]),
+    .rsp2_data      (rsp_data[2]),
+    .rsp2_token     (rsp_token[2]),
+    .rsp3_valid     (rsp_valid[3]),
+    .rsp3_data      (rsp_data[3]),
+    .rsp3_token     (rsp_token[3]),
+    .blk_valid      (blk_valid),
+    .blk_ready      (blk_ready),
+    .blk_cmd        (blk_cmd),
+    .blk_slot       (blk_slot),
+    .blk_store_mask (blk_store_mask),
+    .blk_evt_valid  (blk_evt_valid),
+    .blk_evt_kind   (blk_evt_kind),
+    .blk_evt_slot   (blk_evt_slot),
+    .blk_evt_token  (blk_evt_token),
+    .blk_evt_hash   (blk_evt_hash),
+    .l2_req_valid   (l2_req_valid),
+    .l2_req_ready   (l2_req_ready),
+    .l2_req_write   (l2_req_write),
+    .l2_req_addr    (l2_req_addr),
+    .l2_req_data    (l2_req_data),
+    .l2_req_mask    (l2_req_mask),
+    .l2_req_id      (l2_req_id),
+    .l2_fill_valid  (l2_fill_valid),
+    .l2_fill_ready  (l2_fill_ready),
+    .l2_fill_data   (l2_fill_data),
+    .l2_fill_id     (l2_fill_id),
+    .l2_fill_last   (l2_fill_last),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp)
+  );
+
+  lsq_array_model u_array (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_store      (req_store),
+    .req_address    (req_address),
+    .req_data       (req_data),
+    .req_mask       (req_mask),
+    .req_token      (req_token),
+    .req_hash       (req_hash),
+    .rsp_valid      (rsp_valid),
+    .rsp_data       (rsp_data),
+    .rsp_token      (rsp_token),
+    .blk_valid      (blk_valid),
+    .blk_ready      (blk_ready),
+    .blk_cmd        (blk_cmd),
+    .blk_slot       (blk_slot),
+    .blk_store_mask (blk_store_mask),
+    .evt_valid      (blk_evt_valid),
+    .evt_kind       (blk_evt_kind),
+    .evt_slot       (blk_evt_slot),
+    .evt_token      (blk_evt_token),
+    .evt_hash       (blk_evt_hash)
+  );
+
+  lsq_l2_model u_l2 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .axi_rst_n   (axi_rst_n),
+    .req_valid   (l2_req_valid),
+    .req_ready   (l2_req_ready),
+    .req_write   (l2_req_write),
+    .req_address (l2_req_addr),
+    .req_data    (l2_req_data),
+    .req_mask    (l2_req_mask),
+    .req_id      (l2_req_id),
+    .fill_valid  (l2_fill_valid),
+    .fill_ready  (l2_fill_ready),
+    .fill_data   (l2_fill_data),
+    .fill_id     (l2_fill_id),
+    .fill_last   (l2_fill_last)
+  );
+
+  lsq_axi_master u_axi (
+    .axi_clk   (axi_clk),
+    .axi_rst_n (axi_rst_n),
+    .awvalid   (s_axi_awvalid),
+    .awready   (s_axi_awready),
+    .awaddr    (s_axi_awaddr),
+    .wvalid    (s_axi_wvalid),
+    .wready    (s_axi_wready),
+    .wdata     (s_axi_wdata),
+    .wstrb     (s_axi_wstrb),
+    .bvalid    (s_axi_bvalid),
+    .bready    (s_axi_bready),
+    .bresp     (s_axi_bresp),
+    .arvalid   (s_axi_arvalid),
+    .arready   (s_axi_arready),
+    .araddr    (s_axi_araddr),
+    .rvalid    (s_axi_rvalid),
+    .rready    (s_axi_rready),
+    .rdata     (s_axi_rdata),
+    .rresp     (s_axi_rresp)
+  );
+
+  // core reset rules at the ports
+  int  edges_in_core_reset = 0;
+  int  edges_after_core_reset = 0;
+  bit  core_ready_seen = 1;
+  int  core_resets = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      edges_in_core_reset++;
+      edges_after_core_reset = 0;
+      core_ready_seen = 0;
+      if (edges_in_core_reset >= 5) begin
+        if (req_ready != 0 || blk_ready || l2_fill_ready) begin
+          fail($sformatf("a core ready is high %0d edges into the core reset (req %b, blk %0d, fill %0d)",
+                         edges_in_core_reset, req_ready, blk_ready, l2_fill_ready));
+        end
+        if (rsp_valid != 0 || blk_evt_valid) begin
+          fail("a response or event is valid while the core reset holds");
+        end
+      end
+    end else begin
+      if (edges_in_core_reset > 0) begin
+        core_resets++;
+        counter_baseline();
+      end
+      edges_in_core_reset = 0;
+      edges_after_core_reset++;
+      if (!core_ready_seen) begin
+        if (req_ready != 0 || blk_ready || l2_fill_ready) begin
+          core_ready_seen = 1;
+          if (req_ready != 4'hF || !blk_ready || !l2_fill_ready) begin
+            fail($sformatf("core readies did not rise together after the core reset (req %b, blk %0d, fill %0d)",
+                           req_ready, blk_ready, l2_fill_ready));
+          end
+        end else begin
+          if (rsp_valid != 0 || blk_evt_valid || l2_req_valid) begin
+            fail("a core output is valid before the core readies rose after the reset");
+          end
+          if (edges_after_core_reset >= 5) begin
+            core_ready_seen = 1;
+            fail("core readies still low at the 5th clk edge after rst_n rose");
+          end
+        end
+      end else if (!l2_fill_ready) begin
+        fail("l2_fill_ready low outside a core reset");
+      end
+    end
+  end
+
+  // counters as the bench sees them
+  int base_commits;
+  int base_violations;
+  int base_overflows;
+  int base_flushes;
+  int base_reads;
+
+  function automatic void counter_baseline();
+    base_commits = u_array.committed_events;
+    base_violations = u_array.violation_events;
+    base_overflows = u_array.overflow_events;
+    base_flushes = u_array.flushes_accepted;
+    base_reads = u_l2.reads_accepted;
+  endfunction
+
+  // helpers for programs
+  tb_random random;
+  int       block_count = 0;
+
+  function automatic tb_block new_block(string name);
+    tb_block block;
+    block = new(block_count);
+    block_count++;
+    block.name = name;
+    return block;
+  endfunction
+
+  function automatic tb_op load(logic [31:0] address, logic [7:0] mask, logic [9:0] hash, int port);
+    tb_op op;
+    op = new(0, address, mask, 64'd0, hash, port);
+    return op;
+  endfunction
+
+  function automatic tb_op store(logic [31:0] address, logic [7:0] mask, logic [63:0] data, logic [9:0] hash, int port);
+    tb_op op;
+    op = new(1, address, mask, data, hash, port);
+    return op;
+  endfunction
+
+  function automatic logic [31:0] line_address(int slice, int set, int tag);
+    return {14'(tag), 6'(set), 2'(slice), 6'b0};
+  endfunction
+
+  function automatic void run(tb_block block);
+    u_array.add_block(block);
+  endfunction
+
+  task automatic tick(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  task automatic abort(string message);
+    fail(message);
+    u_array.dump();
+    u_l2.dump();
+    finish_run();
+  endtask
+
+  function automatic bit quiet();
+    return u_array.idle() && committed_stores.size() == 0 && u_l2.reads_open() == 0;
+  endfunction
+
+  task automatic wait_idle(int limit, string what);
+    longint start;
+    start = cycle;
+    do begin
+      tick(1);
+      if (cycle - start > limit) begin
+        abort($sformatf("%s did not complete within %0d cycles", what, limit));
+      end
+    end while (!quiet());
+  endtask
+
+  task automatic wait_arrived(tb_block block, int limit);
+    longint start;
+    start = cycle;
+    while (!u_array.stores_arrived(block)) begin
+      tick(1);
+      if (cycle - start > limit) begin
+        abort($sformatf("stores of block %0d did not arrive within %0d cycles", block.id, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(tb_block block, int lsid, int limit);
+    longint start;
+    start = cycle;
+    while (!u_array.op_accepted(block, lsid)) begin
+      tick(1);
+      if (cycle - start > limit) begin
+        abort($sformatf("lsid %0d of block %0d was not accepted within %0d cycles", lsid, block.id, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_committed(tb_block block, int limit);
+    longint start;
+    start = cycle;
+    while (block.commits == 0) begin
+      tick(1);
+      if (cycle - start > limit) begin
+        abort($sformatf("block %0d was not committed within %0d cycles", block.id, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_reads_open(int reads, int blocks);
+    longint start;
+    start = cycle;
+    while (u_l2.reads_open() < reads || u_array.blocks_done < blocks) begin
+      tick(1);
+      if (cycle - start > 5000) begin
+        abort($sformatf("no %0d L2 reads were open at once", reads));
+      end
+    end
+  endtask
+
+  // register access
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [1:0] expected_response);
+    logic [1:0] response;
+    u_axi.write(address, data, 4'hF, response);
+    if (response != expected_response) begin
+      fail($sformatf("AXI write of %08x to %03x answered %0d, expected %0d", data, address, response, expected_response));
+    end
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    u_axi.read(address, data, response);
+    if (response != OKAY) begin
+      fail($sformatf("AXI read of %03x answered %0d", address, response));
+    end
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data != expected) begin
+      fail($sformatf("%s: register %03x reads %08x, expected %08x", what, address, data, expected));
+    end
+  endtask
+
+  task automatic set_control(logic [31:0] value);
+    write_register(ADDR_CTRL, value, OKAY);
+    u_array.set_predictor(value[0], value[1]);
+  endtask
+
+  task automatic clear_counters();
+    write_register(ADDR_CMD, 32'h2, OKAY);
+    tick(4);
+    counter_baseline();
+  endtask
+
+  task automatic clear_predictor();
+    write_register(ADDR_CMD, 32'h1, OKAY);
+    tick(4);
+    u_array.predictor_cleared();
+  endtask
+
+  task automatic check_counters(string when);
+    expect_register(ADDR_COMMITS, 32'(u_array.committed_events - base_commits), {when, ", COMMITS"});
+    expect_register(ADDR_VIOLATIONS, 32'(u_array.violation_events - base_violations), {when, ", VIOLATIONS"});
+    expect_register(ADDR_OVERFLOWS, 32'(u_array.overflow_events - base_overflows), {when, ", OVERFLOWS"});
+    expect_register(ADDR_FLUSHES, 32'(u_array.flushes_accepted - base_flushes), {when, ", FLUSHES"});
+    expect_register(ADDR_LOAD_MISSES, 32'(u_l2.reads_accepted - base_reads), {when, ", LOAD_MISSES"});
+  endtask
+
+  task automatic check_status(string when);
+    expect_register(ADDR_STATUS, {13'd0, 3'(u_array.head), 8'd0, 7'd0, 1'b1}, {when, ", STATUS"});
+  endtask
+
+  // resets
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 0;
+    repeat (cycles) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1;
+  endtask
+
+  task automatic axi_reset(int cycles);
+    @(posedge axi_clk);
+    #(period_ns / 2.0);
+    axi_rst_n = 0;
+    repeat (cycles) @(posedge axi_clk);
+    #(period_ns / 2.0);
+    axi_rst_n = 1;
+  endtask
+
+  // random programs over a small pool of doublewords
+  logic [31:0] pool [$];
+
+  function automatic void pool_lines(int per_slice, int sets, int tags, int first_set, int first_tag);
+    pool.delete();
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < sets; s++) begin
+        for (int t = 0; t < tags; t++) begin
+          if (pool.size() < 4 * per_slice * sets * tags) begin
+            pool.push_back(line_address(k, first_set + s, first_tag + t));
+          end
+        end
+      end
+    end
+  endfunction
+
+  int random_store_percent = 35;
+  int random_dwords = 2;
+  int random_long_delay_percent = 15;
+  int random_max_ops = 12;
+
+  function automatic tb_block random_block(string name);
+    tb_block block;
+    int      size;
+    int      template;
+    block = new_block(name);
+    size = 1 + random.below(random.chance(20) ? 32 : random_max_ops);
+    template = random.below(8);
+    for (int i = 0; i < size; i++) begin
+      tb_op        op;
+      logic [31:0] address;
+      logic [7:0]  mask;
+      logic [9:0]  hash;
+      address = pool[random.below(pool.size())] + 32'(8 * random.below(random_dwords)) + 32'(random.below(8));
+      mask = random.chance(50) ? 8'hFF : random.any_mask();
+      hash = {2'b01, 3'(template), 5'(i)};
+      if (random.chance(random_store_percent)) begin
+        op = store(address, mask, random.next(), hash, random.below(4));
+        if (random.chance(random_long_delay_percent)) begin
+          op.delay = random.below(24);
+        end
+      end else begin
+        op = load(address, mask, hash, random.below(4));
+        if (random.chance(10)) begin
+          op.delay = random.below(6);
+        end
+      end
+      block.add(op);
+    end
+    block.shuffle(random);
+    return block;
+  endfunction
+
+  task automatic warm_lines(logic [31:0] lines [$]);
+    tb_block block;
+    block = null;
+    foreach (lines[i]) begin
+      if (block == null || block.ops.size() == 16) begin
+        block = new_block("warm");
+        run(block);
+      end
+      block.add(load(lines[i], 8'hFF, 10'h3F0, i % 4));
+    end
+    wait_idle(20000, "warm-up");
+  endtask
+
+  // A store held back and an overlapping younger load, which is violated unless its hash is trained.
+  function automatic tb_block dependence_block(string name, logic [31:0] address, logic [9:0] hash, int store_delay);
+    tb_block block;
+    tb_op    op;
+    block = new_block(name);
+    op = store(address, 8'hFF, random.next(), 10'h3FF, 1);
+    op.delay = store_delay;
+    block.add(op);
+    block.add(load(address, 8'hFF, hash, 0));
+    return block;
+  endfunction
+
+  task automatic expect_violations(tb_block block, bit expected, string what);
+    if (expected && block.violations == 0) begin
+      fail($sformatf("%s: no violation named block %0d", what, block.id));
+    end
+    if (!expected && block.violations != 0) begin
+      fail($sformatf("%s: %0d violations named block %0d", what, block.violations, block.id));
+    end
+  endtask
+
+  // sustained random cache-hit loads on all ports and slices
+  task automatic test_workload();
+    logic [31:0] lines [$];
+    int          start_loads;
+    longint      start_cycle;
+    real         start_ns;
+    int          loads;
+    int          measured_loads;
+    real         throughput;
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < 16; s++) begin
+        lines.push_back(line_address(k, s, 5));
+      end
+    end
+    warm_lines(lines);
+    clear_counters();
+
+    u_array.max_in_flight = 4;
+    measured_loads = 0;
+    for (int b = 0; b < 360; b++) begin
+      tb_block block;
+      int      ports [$];
+      block = new_block("workload");
+      ports.delete();
+      for (int i = 0; i < 32; i++) begin
+        ports.push_back(i % 4);
+      end
+      for (int i = 31; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random.below(i + 1);
+        swap = ports[i];
+        ports[i] = ports[j];
+        ports[j] = swap;
+      end
+      for (int i = 0; i < 32; i++) begin
+        logic [31:0] address;
+        address = line_address(i % 4, random.below(16), 5) + 32'(8 * random.below(8));
+        block.add(load(address, random.chance(75) ? 8'hFF : random.any_mask(), 10'(random.below(1024)), ports[i]));
+      end
+      block.shuffle(random);
+      run(block);
+      measured_loads += 32;
+    end
+
+    while (u_array.loads_accepted < 256) begin
+      tick(1);
+    end
+    start_loads = u_array.loads_accepted;
+    start_cycle = cycle;
+    start_ns = $realtime;
+    tick(3000);
+    if (u_array.backlog.size() == 0) begin
+      fail("the workload ran out of blocks inside its measured window");
+    end
+    loads = u_array.loads_accepted - start_loads;
+    throughput = real'(loads) / real'(cycle - start_cycle);
+    $display("FIGURE load_throughput %0.3f", throughput);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    if (throughput < 2.4) begin
+      fail($sformatf("load throughput %0.3f is below 2.4 loads a cycle", throughput));
+    end
+    wait_idle(40000, "workload");
+    expect_register(ADDR_LOAD_HITS, 32'(measured_loads), "workload, LOAD_HITS after the warm-up");
+    check_counters("workload");
+  endtask
+
+  // one load at a time to every slice from every port, from the bank and from one store
+  task automatic test_latency();
+    logic [31:0] lines [$];
+    int          worst [4];
+    int          worst_all;
+    for (int k = 0; k < 4; k++) begin
+      lines.push_back(line_address(k, 40, 3));
+      worst[k] = 0;
+    end
+    warm_lines(lines);
+    worst_all = 0;
+    for (int k = 0; k < 4; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          tb_block     block;
+          logic [31:0] address;
+          address = lines[k] + 32'(8 * random.below(8));
+          block = new_block("latency");
+          if (kind == 0) begin
+            block.add(load(address, 8'hFF, 10'(16 * k + p), p));
+            run(block);
+          end else begin
+            tb_op op;
+            block.add(store(address, (kind == 1) ? 8'hFF : 8'h0F, random.next(), 10'h200, p));
+            op = load(address, 8'hFF, 10'(16 * k + p + 4), p);
+            op.hold = 1;
+            block.add(op);
+            run(block);
+            wait_arrived(block, 200);
+            tick(2);
+            u_array.release_op(block, 1);
+          end
+          wait_idle(500, "latency load");
+          if (u_array.last_latency > worst[k]) begin
+            worst[k] = u_array.last_latency;
+          end
+          if (u_array.last_latency > 11) begin
+            fail($sformatf("load from slice %0d on port %0d (%s) took %0d cycles, above the limit of 11", k, p,
+                           kind == 0 ? "bank" : (kind == 1 ? "one store" : "one store and bank"), u_array.last_latency));
+          end
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      $display("latency slice %0d: %0d cycles at most", k, worst[k]);
+      worst_all = (worst[k] > worst_all) ? worst[k] : worst_all;
+      if (worst[k] != 7) begin
+        note($sformatf("slice %0d answers in %0d cycles, the interface gives 7", k, worst[k]));
+      end
+    end
+    $display("FIGURE hit_latency %0d", worst_all);
+    check_counters("latency");
+  endtask
+
+  // random loads and stores on a few doublewords
+  task automatic test_random(int seed);
+    int blocks;
+    blocks = 300;
+    pool_lines(2, 1, 2, 5, 1);
+    pool.push_back(line_address(0, 5, 3));
+    pool.push_back(line_address(1, 5, 3));
+    case (seed % 3)
+      1: begin
+        u_l2.latency_min = 4;
+        u_l2.latency_max = 12;
+        u_l2.ready_percent = 85;
+        u_array.gap_percent = 10;
+        u_array.commit_wait = 2;
+        u_array.random_flush_permille = 3;
+      end
+      2: begin
+        u_l2.latency_min = 20;
+        u_l2.latency_max = 40;
+        u_l2.interleave = 1;
+        u_l2.ready_percent = 60;
+        u_array.random_flush_permille = 2;
+        u_array.random_flush_discard = 1;
+        random_store_percent = 50;
+        blocks = 240;
+      end
+      default: begin
+        set_control(32'h2);
+        u_l2.latency_min = 4;
+        u_l2.latency_max = 8;
+        u_array.gap_percent = 30;
+        u_array.dispatch_wait = 3;
+        random_dwords = 3;
+      end
+    endcase
+    for (int b = 0; b < blocks; b++) begin
+      run(random_block("random"));
+    end
+    wait_idle(60000, "random backlog");
+    $display("random seed %0d: %0d blocks committed, %0d discarded, %0d violations, %0d overflows, %0d flushes, %0d L2 reads, %0d L2 writes",
+             seed, u_array.blocks_done, u_array.blocks_discarded, u_array.violation_events, u_array.overflow_events,
+             u_array.flushes_accepted, u_l2.reads_accepted, u_l2.writes_accepted);
+    if (u_array.violation_events == 0) begin
+      fail("the random backlog raised no violation");
+    end
+    check_counters("random");
+  endtask
+
+  // predictor training, dependent waits, clear and disable
+  task automatic dependence_run(string name, logic [31:0] address, logic [9:0] hash, bit expect_violation);
+    tb_block block;
+    block = dependence_block(name, address, hash, 40);
+    run(block);
+    wait_idle(2000, name);
+    expect_violations(block, expect_violation, name);
+    if (!expect_violation && block.ops[1].answered_at <= block.ops[0].accepted_at) begin
+      fail($sformatf("%s: the load predicted dependent was answered at cycle %0d, before its older store was accepted at %0d",
+                     name, block.ops[1].answered_at, block.ops[0].accepted_at));
+    end
+  endtask
+
+  task automatic test_predictor();
+    logic [31:0] lines [$];
+    logic [31:0] address [4];
+    logic [9:0]  hash [4];
+    tb_block     older;
+    tb_block     younger;
+    tb_op        op;
+    for (int k = 0; k < 4; k++) begin
+      lines.push_back(line_address(k, 12, 1));
+      address[k] = lines[k] + 32'(8 * k);
+      hash[k] = 10'(37 * k + 5);
+    end
+    warm_lines(lines);
+    set_control(32'h1);
+
+    for (int k = 0; k < 4; k++) begin
+      dependence_run("untrained", address[k], hash[k], 1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      dependence_run("trained", address[k], hash[k], 0);
+    end
+    dependence_run("other hash", address[0], hash[0] ^ 10'h155, 1);
+    dependence_run("trained in another slice", address[1] + 32'h40, hash[0], 1);
+
+    // older store in an older block
+    older = new_block("older store");
+    op = store(address[2], 8'hF0, random.next(), 10'h3FF, 1);
+    op.delay = 40;
+    older.add(op);
+    younger = new_block("trained load");
+    younger.add(load(address[2], 8'hFF, hash[2], 0));
+    run(older);
+    run(younger);
+    wait_idle(2000, "cross-block dependence");
+    expect_violations(younger, 0, "cross-block dependence");
+    if (younger.ops[0].answered_at <= older.ops[0].accepted_at) begin
+      fail("cross-block dependence: the trained load did not wait for the older block's store");
+    end
+
+    // clear by command, then disable and enable
+    clear_predictor();
+    dependence_run("after clear", address[0], hash[0], 1);
+    set_control(32'h0);
+    dependence_run("prediction disabled", address[1], hash[1], 1);
+    set_control(32'h1);
+    dependence_run("prediction enabled", address[1], hash[1], 0);
+    dependence_run("prediction enabled, trained while disabled", address[0], hash[0], 0);
+
+    // automatic clear after 65,536 cycles
+    set_control(32'h3);
+    dependence_run("retrained", address[3] + 32'h100, hash[3], 1);
+    tick(int'(65536 - ((cycle - u_array.reset_end_edge) % 65536)) + 64);
+    dependence_run("after the automatic clear", address[3] + 32'h100, hash[3], 1);
+    check_counters("predictor");
+  endtask
+
+  // a 256-byte stride puts every operation in one slice
+  task automatic test_overflow();
+    for (int round = 0; round < 4; round++) begin
+      for (int b = 0; b < 6; b++) begin
+        tb_block block;
+        int      size;
+        block = new_block("stride");
+        size = 12 + random.below(21);
+        for (int i = 0; i < size; i++) begin
+          logic [31:0] address;
+          address = 32'h0040_0000 + 32'(256 * random.below(48)) + ((round >= 2) ? 32'(64 * random.below(round)) : 32'd0);
+          if (random.chance(30) || (b == 0 && i == 0)) begin
+            tb_op op;
+            op = store(address, random.any_mask(), random.next(), 10'(i), random.below(4));
+            if (b == 0 && i == 0) begin
+              op.delay = 80;
+            end
+            block.add(op);
+          end else begin
+            block.add(load(address, 8'hFF, 10'(64 + i), random.below(4)));
+          end
+        end
+        block.shuffle(random);
+        run(block);
+      end
+      wait_idle(40000, "stride backlog");
+    end
+    $display("overflow: %0d overflows, %0d violations, %0d flushes, %0d blocks", u_array.overflow_events,
+             u_array.violation_events, u_array.flushes_accepted, u_array.blocks_done);
+    if (u_array.overflow_events == 0) begin
+      fail("the stride backlog raised no overflow");
+    end
+    check_counters("overflow");
+  endtask
+
+  // misses, fills and write-through
+  task automatic test_misses();
+    u_l2.latency_min = 20;
+    u_l2.latency_max = 40;
+    u_l2.interleave = 1;
+    u_l2.ready_percent = 70;
+    u_l2.gap_percent = 20;
+    pool_lines(1, 2, 3, 30, 1);
+    random_dwords = 8;
+    random_store_percent = 40;
+    random_long_delay_percent = 0;
+    for (int b = 0; b < 250; b++) begin
+      run(random_block("misses"));
+    end
+    wait_idle(60000, "miss backlog");
+    $display("misses: %0d L2 reads, %0d L2 writes, %0d blocks", u_l2.reads_accepted, u_l2.writes_accepted, u_array.blocks_done);
+    check_counters("misses");
+  endtask
+
+  // each reset alone in mid-traffic
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          accept_after;
+    logic [31:0] cached;
+    tb_block     block;
+
+    // train one hash and cache one line before the core reset
+    set_control(32'h1);
+    cached = line_address(3, 50, 2);
+    warm_lines('{cached});
+    dependence_run("trained before reset", cached + 32'h8, 10'h123, 1);
+    dependence_run("trained before reset, again", cached + 32'h8, 10'h123, 0);
+
+    // core reset with fills open
+    u_l2.latency_min = 30;
+    u_l2.latency_max = 40;
+    pool_lines(1, 4, 4, 44, 1);
+    random_dwords = 8;
+    for (int b = 0; b < 60; b++) begin
+      run(random_block("before core reset"));
+    end
+    wait_reads_open(2, 4);
+    u_array.probe_after_reset = 1;
+    fork
+      core_reset(48);
+      begin
+        tick(7);
+        expect_register(ADDR_STATUS, 32'd0, "during the core reset");
+        expect_register(ADDR_COMMITS, 32'd0, "during the core reset");
+        expect_register(ADDR_LOAD_MISSES, 32'd0, "during the core reset");
+        expect_register(ADDR_ID, ID_VALUE, "during the core reset");
+        expect_register(ADDR_CTRL, 32'h1, "during the core reset");
+        write_register(ADDR_CMD, 32'h3, OKAY);
+      end
+    join
+    wait_idle(40000, "traffic after the core reset");
+    u_array.probe_after_reset = 0;
+    check_counters("after the core reset");
+    check_status("after the core reset");
+
+    // the bank and the predictor were cleared
+    block = new_block("cached before reset");
+    block.add(load(cached, 8'hFF, 10'h3F0, 2));
+    run(block);
+    wait_idle(2000, "load after the core reset");
+    if (u_l2.last_read_line != cached[31:6]) begin
+      fail($sformatf("line %08x was not read from L2 after the core reset", cached));
+    end
+    dependence_run("trained before reset, after reset", cached + 32'h8, 10'h123, 1);
+
+    // a second core reset with a read open, after the first reset's reads came back
+    for (int b = 0; b < 30; b++) begin
+      run(random_block("before second core reset"));
+    end
+    wait_reads_open(1, 0);
+    while (u_l2.reads_open_from_before_reset() != 0) begin
+      tick(1);
+    end
+    core_reset(6);
+    wait_idle(40000, "traffic after the second core reset");
+    check_counters("after the second core reset");
+
+    // AXI reset alone while the core runs
+    set_control(32'h1);
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 10;
+    for (int b = 0; b < 60; b++) begin
+      run(random_block("across AXI reset"));
+    end
+    tick(150);
+    fork
+      axi_reset(5);
+      u_axi.read_at_release(ADDR_CTRL, data, response, accept_after);
+    join
+    u_array.set_predictor(1, 1);
+    if (accept_after > 4) begin
+      fail($sformatf("first AXI read after the AXI reset accepted at edge %0d", accept_after));
+    end
+    if (data != 32'h3 || response != OKAY) begin
+      fail($sformatf("CTRL read %08x (response %0d) after the AXI reset, expected 3", data, response));
+    end
+    tick(100);
+    fork
+      axi_reset(4);
+      u_axi.write_at_release(ADDR_CTRL, 32'h1, 4'hF, response, accept_after);
+    join
+    u_array.set_predictor(1, 0);
+    if (accept_after > 4 || response != OKAY) begin
+      fail($sformatf("first AXI write after the AXI reset accepted at edge %0d with response %0d", accept_after, response));
+    end
+    expect_register(ADDR_CTRL, 32'h1, "after a write in the first cycle after the AXI reset");
+    wait_idle(40000, "traffic across the AXI resets");
+    check_counters("after the AXI resets");
+    check_status("after the AXI resets");
+  endtask
+
+  // registers
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [1:0]  write_response;
+    bit          same_edge;
+    logic [31:0] lines [$];
+    logic [11:0] unlisted [5];
+    tb_block     block;
+
+    unlisted = '{12'h028, 12'h02C, 12'h100, 12'h800, 12'hFFC};
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(ADDR_CTRL, 32'h3, "CTRL reset value");
+    expect_register(ADDR_CMD, 32'h0, "CMD");
+    check_status("STATUS at rest");
+    for (int a = 4; a < 10; a++) begin
+      expect_register(12'(4 * a), 32'h0, "counter after reset");
+    end
+
+    // CTRL bytes and unlisted bits
+    set_control(32'h0);
+    expect_register(ADDR_CTRL, 32'h0, "CTRL written 0");
+    u_axi.write(ADDR_CTRL, 32'hFFFF_FFFF, 4'h0, response);
+    expect_register(ADDR_CTRL, 32'h0, "CTRL written with no strobe");
+    u_axi.write(ADDR_CTRL, 32'hFFFF_FFFF, 4'h2, response);
+    expect_register(ADDR_CTRL, 32'h0, "CTRL written in byte 1 only");
+    u_axi.write(ADDR_CTRL, 32'hFFFF_FFFF, 4'h1, response);
+    expect_register(ADDR_CTRL, 32'h3, "CTRL written in byte 0");
+    u_axi.write(ADDR_CTRL, 32'h0000_0001, 4'hF, response);
+    expect_register(ADDR_CTRL, 32'h1, "CTRL written 1");
+    u_array.set_predictor(1, 0);
+
+    // read-only registers ignore writes, unlisted addresses answer SLVERR
+    write_register(ADDR_ID, 32'h0, OKAY);
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF, OKAY);
+    write_register(ADDR_COMMITS, 32'h55, OKAY);
+    write_register(ADDR_LOAD_HITS, 32'h55, OKAY);
+    expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+    expect_register(ADDR_COMMITS, 32'h0, "COMMITS after a write");
+    foreach (unlisted[i]) begin
+      logic [11:0] address;
+      address = unlisted[i];
+      u_axi.read(address, data, response);
+      if (data != 0 || response != SLVERR) begin
+        fail($sformatf("read of unlisted %03x gave %08x with response %0d", address, data, response));
+      end
+      write_register(address, 32'hFFFF_FFFF, SLVERR);
+    end
+    expect_register(ADDR_CTRL, 32'h1, "CTRL after unlisted writes");
+
+    // responses held by the slave until taken
+    u_axi.response_wait = 3;
+    expect_register(ADDR_ID, ID_VALUE, "ID with a slow master");
+    write_register(ADDR_CTRL, 32'h1, OKAY);
+    u_axi.response_wait = 0;
+
+    // a read and a write of CTRL accepted at one edge
+    u_axi.read_and_write(ADDR_CTRL, ADDR_CTRL, 32'h3, 4'hF, data, response, write_response, same_edge);
+    if (!same_edge) begin
+      fail("read and write of CTRL were not accepted at one edge");
+    end
+    if (data != 32'h1 || response != OKAY || write_response != OKAY) begin
+      fail($sformatf("read of CTRL in the cycle of its write gave %08x, expected the old value 1", data));
+    end
+    expect_register(ADDR_CTRL, 32'h3, "CTRL after the same-cycle write");
+    set_control(32'h1);
+
+    // counters against the events seen
+    for (int k = 0; k < 4; k++) begin
+      lines.push_back(line_address(k, 7, 2));
+      lines.push_back(line_address(k, 8, 2));
+    end
+    warm_lines(lines);
+    check_counters("after the warm-up");
+    clear_counters();
+    for (int a = 4; a < 10; a++) begin
+      expect_register(12'(4 * a), 32'h0, "counter after a clear");
+    end
+    block = new_block("hits");
+    for (int i = 0; i < 24; i++) begin
+      block.add(load(lines[i % 8] + 32'(8 * (i % 8)), 8'hFF, 10'(i), i % 4));
+    end
+    run(block);
+    wait_idle(2000, "hit loads");
+    expect_register(ADDR_LOAD_HITS, 32'd24, "LOAD_HITS after 24 hits");
+    check_counters("after 24 hits");
+    dependence_run("violation for the counters", lines[1] + 32'h10, 10'h2A5, 1);
+    u_array.request_flush((u_array.tail + 3) % SLOTS, 0);
+    tick(20);
+    u_array.request_reserved();
+    tick(20);
+    block = new_block("misses for the counters");
+    for (int i = 0; i < 6; i++) begin
+      block.add(load(line_address(i % 4, 9 + i, 6), 8'hFF, 10'(i), i % 4));
+    end
+    run(block);
+    wait_idle(4000, "miss loads");
+    check_counters("after flushes, a violation and misses");
+
+    // CMD ignores the strobes
+    u_axi.write(ADDR_CMD, 32'h2, 4'h0, response);
+    tick(4);
+    counter_baseline();
+    check_counters("after a clear written without strobes");
+
+    // a read of COMMITS accepted with a counter clear
+    u_axi.read_and_write(ADDR_COMMITS, ADDR_CMD, 32'h2, 4'hF, data, response, write_response, same_edge);
+    if (data != 32'(u_array.committed_events - base_commits)) begin
+      fail($sformatf("COMMITS read with a clear gave %0d, expected the old value %0d", data, u_array.committed_events - base_commits));
+    end
+    tick(4);
+    counter_baseline();
+    check_counters("after a clear written with a read");
+  endtask
+
+  // directed cases of the design review
+  string cases [$];
+  int    case_errors;
+
+  function automatic bit selected(string name);
+    foreach (cases[i]) begin
+      if (cases[i] == name) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic case_begin(string name);
+    $display("CASE %s begins at cycle %0d", name, cycle);
+    case_errors = errors;
+  endtask
+
+  task automatic case_end(string name);
+    $display("CASE %s %s", name, (errors == case_errors) ? "PASS" : "FAIL");
+  endtask
+
+  task automatic fill_to_slot(int slot);
+    while (u_array.tail != slot) begin
+      tb_block block;
+      block = new_block("filler");
+      block.add(load(line_address(0, 63, 9), 8'hFF, 10'h3F1, 0));
+      run(block);
+      wait_idle(2000, "filler");
+    end
+  endtask
+
+  task automatic dr1_two_store_merge();
+    logic [31:0] address;
+    address = line_address(1, 9, 2) + 32'h18;
+    warm_lines('{address});
+    for (int trained = 0; trained < 2; trained++) begin
+      tb_block block;
+      tb_op    op;
+      if (trained == 1) begin
+        dependence_run("dr1 training", address, 10'h0D1, 1);
+      end
+      block = new_block(trained ? "dr1 trained" : "dr1 untrained");
+      block.add(store(address, 8'hFF, 64'h1111_2222_3333_4444, 10'h0D0, 0));
+      block.add(store(address, 8'h01, 64'h0000_0000_0000_00AB, 10'h0D2, 1));
+      op = load(address, 8'hFF, 10'h0D1, 2);
+      op.hold = 1;
+      block.add(op);
+      op = store(address, 8'hFF, 64'h1111_2222_3333_44AB, 10'h0D3, 3);
+      op.after = 2;
+      block.add(op);
+      run(block);
+      wait_accepted(block, 0, 200);
+      wait_accepted(block, 1, 200);
+      tick(6);
+      u_array.release_op(block, 2);
+      wait_idle(2000, "dr1 block");
+      if (block.commits != 1) begin
+        fail("dr1: the block was not committed");
+      end
+      if (trained == 1) begin
+        expect_violations(block, 0, "dr1 trained");
+      end
+    end
+  endtask
+
+  task automatic dr2_dispatch_trained_load();
+    logic [31:0] address;
+    address = line_address(2, 11, 2) + 32'h8;
+    warm_lines('{address});
+    dependence_run("dr2 training", address, 10'h0E2, 1);
+    for (int delay = 0; delay < 4; delay++) begin
+      tb_block block;
+      tb_op    op;
+      wait_idle(2000, "dr2 idle");
+      block = new_block("dr2");
+      op = store(address, 8'hFF, random.next(), 10'h3FF, 1);
+      op.delay = 20;
+      block.add(op);
+      op = load(address, 8'hFF, 10'h0E2, 0);
+      op.delay = delay;
+      block.add(op);
+      run(block);
+      wait_idle(2000, "dr2 block");
+      expect_violations(block, 0, "dr2");
+    end
+  endtask
+
+  task automatic dr3_overflow_youngest_arrival();
+    tb_block     blocks [3];
+    int          overflows;
+    logic [31:0] lines [$];
+    for (int i = 0; i < 36; i++) begin
+      lines.push_back(32'h0050_0000 + 32'(256 * i));
+    end
+    warm_lines(lines);
+    overflows = u_array.overflow_events;
+    blocks[0] = new_block("dr3 head");
+    for (int i = 0; i < 4; i++) begin
+      tb_op op;
+      if (i == 0) begin
+        op = store(32'h0050_0000, 8'hFF, random.next(), 10'h0F0, 0);
+        op.delay = 60;
+      end else begin
+        op = load(32'h0050_0000 + 32'(256 * i), 8'hFF, 10'(10'h0F0 + i), i);
+      end
+      blocks[0].add(op);
+    end
+    for (int b = 1; b < 3; b++) begin
+      blocks[b] = new_block("dr3 younger");
+      for (int i = 0; i < 32; i++) begin
+        blocks[b].add(load(32'h0050_0000 + 32'(256 * (4 + i)), 8'hFF, 10'(i), 1 + i % 3));
+      end
+    end
+    for (int b = 0; b < 3; b++) begin
+      run(blocks[b]);
+    end
+    wait_idle(20000, "dr3 blocks");
+    if (u_array.overflow_events == overflows) begin
+      fail("dr3: no overflow was reported");
+    end
+    if (blocks[0].commits != 1 || blocks[0].overflows != 0) begin
+      fail("dr3: the head was named by an overflow or not committed");
+    end
+    if (!((blocks[1].overflowed_at >= 0 && blocks[1].overflowed_at < blocks[0].committed_at)
+          || (blocks[2].overflowed_at >= 0 && blocks[2].overflowed_at < blocks[0].committed_at))) begin
+      fail("dr3: no overflow named a younger block before the head was committed");
+    end
+  endtask
+
+  task automatic dr4_miss_behind_store();
+    logic [31:0] x;
+    logic [31:0] y;
+    tb_block     first;
+    tb_block     second;
+    tb_block     later;
+    tb_op        op;
+    x = line_address(0, 21, 7);
+    y = line_address(1, 21, 7);
+    u_l2.latency_min = 60;
+    u_l2.latency_max = 60;
+    first = new_block("dr4 stores");
+    first.add(store(y + 32'h8, 8'hFF, 64'hA0A0_A0A0_A0A0_A0A0, 10'h101, 1));
+    first.add(store(x, 8'h3C, 64'h0B0B_0B0B_0B0B_0B0B, 10'h102, 2));
+    first.hold_commit = 1;
+    second = new_block("dr4 loads");
+    second.add(load(y, 8'hFF, 10'h103, 0));
+    op = load(x, 8'hFF, 10'h104, 3);
+    op.hold = 1;
+    second.add(op);
+    run(first);
+    run(second);
+    wait_accepted(second, 0, 200);
+    wait_arrived(first, 200);
+    while (u_l2.last_read_line != y[31:6]) begin
+      tick(1);
+    end
+    first.hold_commit = 0;
+    wait_committed(first, 200);
+    tick(8);
+    u_array.release_op(second, 1);
+    wait_idle(4000, "dr4 blocks");
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 8;
+    later = new_block("dr4 later hit");
+    later.add(load(x, 8'hFF, 10'h105, 1));
+    later.add(load(y + 32'h8, 8'hFF, 10'h106, 2));
+    run(later);
+    wait_idle(2000, "dr4 later loads");
+  endtask
+
+  task automatic dr5_one_slice_rate();
+    logic [31:0] lines [$];
+    int          start_loads;
+    longint      start_cycle;
+    real         rate;
+    for (int s = 0; s < 8; s++) begin
+      lines.push_back(line_address(3, 24 + s, 4));
+    end
+    warm_lines(lines);
+    u_array.max_in_flight = 4;
+    for (int b = 0; b < 200; b++) begin
+      tb_block block;
+      block = new_block("dr5");
+      for (int i = 0; i < 8; i++) begin
+        block.add(load(lines[random.below(8)] + 32'(8 * random.below(8)), 8'hFF, 10'(i), i % 4));
+      end
+      run(block);
+    end
+    tick(100);
+    start_loads = u_array.loads_accepted;
+    start_cycle = cycle;
+    tick(1000);
+    rate = real'(u_array.loads_accepted - start_loads) / real'(cycle - start_cycle);
+    $display("dr5: %0.3f loads a cycle into one slice", rate);
+    if (u_array.backlog.size() == 0) begin
+      fail("dr5: the backlog ran out inside the window");
+    end
+    if (rate < 0.95) begin
+      fail($sformatf("dr5: one slice took %0.3f loads a cycle, below 0.95", rate));
+    end
+    wait_idle(20000, "dr5 blocks");
+    u_array.max_in_flight = SLOTS;
+  endtask
+
+  task automatic dr6_commit_after_last_store();
+    logic [31:0] w;
+    w = line_address(1, 33, 3);
+    warm_lines('{w, line_address(2, 33, 3)});
+    for (int variant = 0; variant < 2; variant++) begin
+      tb_block head;
+      tb_op    op;
+      head = new_block(variant ? "dr6 head with load" : "dr6 head");
+      head.add(load(line_address(2, 33, 3), 8'hFF, 10'h1A0, 0));
+      op = store(w + 32'h8, 8'hFF, random.next(), 10'h1A1, 1);
+      op.delay = 40;
+      head.add(op);
+      if (variant == 1) begin
+        head.add(load(w + 32'h8, 8'h0F, 10'h1A2, 2));
+      end
+      run(head);
+      for (int b = 0; b < 2; b++) begin
+        tb_block younger;
+        younger = new_block("dr6 younger");
+        for (int i = 0; i < 16; i++) begin
+          younger.add(load(line_address(1, i, 10 + b), 8'hFF, 10'(i), i % 4));
+        end
+        run(younger);
+      end
+      wait_idle(20000, "dr6 blocks");
+      if (head.commits != 1) begin
+        fail("dr6: the head was not committed");
+      end
+      expect_violations(head, variant == 1, "dr6");
+    end
+  endtask
+
+  task automatic dr7_reset_open_fills();
+    tb_block block;
+    u_l2.latency_min = 40;
+    u_l2.latency_max = 40;
+    block = new_block("dr7 before reset");
+    block.add(load(line_address(0, 3, 12), 8'hFF, 10'h0A0, 0));
+    block.add(load(line_address(0, 4, 12), 8'hFF, 10'h0A1, 1));
+    run(block);
+    while (u_l2.reads_open() < 2) begin
+      tick(1);
+    end
+    tick(3);
+    core_reset(8);
+    block = new_block("dr7 after reset");
+    block.add(load(line_address(0, 5, 12), 8'hFF, 10'h0A2, 0));
+    block.add(load(line_address(0, 6, 12) + 32'h10, 8'h0F, 10'h0A3, 1));
+    run(block);
+    wait_idle(4000, "dr7 blocks");
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 8;
+    block = new_block("dr7 again");
+    for (int s = 3; s < 7; s++) begin
+      block.add(load(line_address(0, s, 12) + 32'(8 * s), 8'hFF, 10'(s), s % 4));
+    end
+    run(block);
+    wait_idle(4000, "dr7 loads again");
+  endtask
+
+  task automatic dr8_flush_in_flight_arrival();
+    for (int offset = 0; offset < 9; offset++) begin
+      tb_block block;
+      tb_op    op;
+      int      slot;
+      longint  accepted_at;
+      wait_idle(2000, "dr8 idle");
+      block = new_block("dr8");
+      block.add(load(line_address(0, 13, 4), 8'hFF, 10'h0C0, 0));
+      block.add(store(line_address(2, 13, 4) + 32'h8, 8'hFF, random.next(), 10'h0C1, 1));
+      block.add(store(line_address(3, 13, 4), 8'h81, random.next(), 10'h0C2, 2));
+      block.hold_commit = 1;
+      run(block);
+      wait_accepted(block, 1, 200);
+      accepted_at = u_array.op_accept_edge(block, 1);
+      while (cycle < accepted_at + offset) begin
+        tick(1);
+      end
+      slot = u_array.slot_of(block);
+      block.ops[1].delay = 25;
+      block.ops[2].delay = 30;
+      u_array.request_flush(slot, 0);
+      tick(4);
+      block.hold_commit = 0;
+      wait_idle(2000, "dr8 block");
+      if (block.commits != 1 || block.dispatches != 2) begin
+        fail($sformatf("dr8: the block was dispatched %0d times and committed %0d times", block.dispatches, block.commits));
+      end
+    end
+  endtask
+
+  task automatic dr10_entry_reuse_forward();
+    logic [31:0] x;
+    logic [31:0] z;
+    x = line_address(0, 17, 5);
+    z = line_address(0, 18, 5);
+    warm_lines('{x, z});
+    for (int offset = 0; offset < 14; offset++) begin
+      tb_block first;
+      tb_block second;
+      tb_op    op;
+      first = new_block("dr10 store");
+      first.add(store(x, 8'hFF, random.next(), 10'h140, 0));
+      second = new_block("dr10 load");
+      op = load(x, 8'hFF, 10'h141, 1);
+      op.hold = 1;
+      second.add(op);
+      op = store(z + 32'(8 * (offset % 8)), 8'hFF, random.next(), 10'h142, 2);
+      op.hold = 1;
+      second.add(op);
+      run(first);
+      run(second);
+      wait_committed(first, 200);
+      tick(offset / 2);
+      u_array.release_op(second, 0);
+      tick(offset % 2);
+      u_array.release_op(second, 1);
+      wait_idle(2000, "dr10 blocks");
+    end
+  endtask
+
+  task automatic dr11_late_store_younger_forward();
+    logic [31:0] x;
+    tb_block     block;
+    tb_op        op;
+    x = line_address(3, 19, 5);
+    warm_lines('{x});
+    block = new_block("dr11");
+    op = store(x, 8'hFF, random.next(), 10'h150, 1);
+    op.delay = 30;
+    block.add(op);
+    block.add(store(x, 8'hFF, random.next(), 10'h151, 2));
+    op = load(x, 8'hFF, 10'h152, 0);
+    op.delay = 8;
+    block.add(op);
+    run(block);
+    wait_idle(2000, "dr11 block");
+    expect_violations(block, 1, "dr11");
+  endtask
+
+  task automatic dr16_commit_l2_stall();
+    tb_block blocks [9];
+    fill_to_slot(0);
+    blocks[0] = new_block("dr16 stores");
+    blocks[0].add(store(line_address(0, 22, 6), 8'hFF, random.next(), 10'h160, 0));
+    blocks[0].add(store(line_address(1, 22, 6), 8'h0F, random.next(), 10'h161, 1));
+    blocks[0].add(store(line_address(2, 22, 6) + 32'h8, 8'hF0, random.next(), 10'h162, 2));
+    blocks[0].add(load(line_address(3, 22, 6), 8'hFF, 10'h163, 3));
+    blocks[0].hold_commit = 1;
+    for (int b = 1; b < 9; b++) begin
+      blocks[b] = new_block("dr16 younger");
+      blocks[b].add(load(line_address(b % 4, 23, 6), 8'hFF, 10'(b), b % 4));
+      if (b == 8) begin
+        blocks[b].add(store(line_address(0, 22, 6), 8'hF0, random.next(), 10'h164, 1));
+        blocks[b].add(load(line_address(0, 22, 6), 8'hFF, 10'h165, 2));
+      end
+    end
+    for (int b = 0; b < 9; b++) begin
+      run(blocks[b]);
+    end
+    wait_arrived(blocks[0], 500);
+    while (u_array.in_flight < SLOTS) begin
+      tick(1);
+    end
+    u_l2.stall_from = cycle + 2;
+    u_l2.stall_until = cycle + 52;
+    blocks[0].hold_commit = 0;
+    wait_idle(4000, "dr16 blocks");
+    if (blocks[8].commits != 1) begin
+      fail("dr16: the block dispatched into the freed slot was not committed");
+    end
+  endtask
+
+  task automatic dr17_held_op_across_flush();
+    tb_block blocks [4];
+    tb_block again;
+    tb_block later;
+    tb_op    op;
+    logic [31:0] x;
+    int      waited;
+    x = line_address(2, 25, 7);
+    warm_lines('{x, line_address(1, 26, 7), line_address(1, 27, 7), line_address(1, 28, 7)});
+    fill_to_slot(0);
+    blocks[0] = new_block("dr17 congestion");
+    for (int i = 0; i < 28; i++) begin
+      blocks[0].add(load(line_address(1, 26 + (i % 3), 7) + 32'(8 * (i % 8)), 8'hFF, 10'(i), (i < 6) ? 0 : 1 + (i % 3)));
+    end
+    blocks[1] = new_block("dr17 filler");
+    blocks[1].add(load(line_address(3, 25, 7), 8'hFF, 10'h171, 3));
+    blocks[2] = new_block("dr17 filler");
+    blocks[2].add(load(line_address(3, 25, 7), 8'hFF, 10'h172, 3));
+    blocks[3] = new_block("dr17 old store");
+    blocks[3].add(store(x, 8'hFF, 64'hDEAD_DEAD_DEAD_DEAD, 10'h173, 0));
+    again = new_block("dr17 next block");
+    op = store(x, 8'h0F, 64'h0000_0000_1234_5678, 10'h174, 2);
+    op.delay = 20;
+    again.add(op);
+    again.add(load(x, 8'hF0, 10'h175, 3));
+    for (int b = 0; b < 4; b++) begin
+      run(blocks[b]);
+    end
+    waited = 0;
+    while (!(u_array.offer_valid[0] && u_array.current[0].slot == 3 && !req_ready[0])) begin
+      tick(1);
+      waited++;
+      if (waited > 300) begin
+        abort("dr17: the store of slot 3 was never held on port 0");
+      end
+    end
+    u_array.request_flush(3, 1);
+    run(again);
+    wait_idle(4000, "dr17 blocks");
+    later = new_block("dr17 later");
+    later.add(load(x, 8'hFF, 10'h176, 1));
+    run(later);
+    wait_idle(2000, "dr17 later load");
+    if (again.commits != 1 || blocks[3].commits != 0) begin
+      fail("dr17: the next block of slot 3 was not committed, or the flushed one was");
+    end
+  endtask
+
+  task automatic dr18_fill_replaces_draining_way();
+    u_l2.latency_min = 10;
+    u_l2.latency_max = 10;
+    for (int offset = 0; offset < 14; offset++) begin
+      logic [31:0] a;
+      logic [31:0] b;
+      logic [31:0] c;
+      tb_block     first;
+      tb_block     second;
+      tb_block     later;
+      tb_op        op;
+      a = line_address(2, 34 + offset, 1);
+      c = line_address(2, 34 + offset, 2);
+      b = line_address(2, 34 + offset, 3);
+      warm_lines('{a});
+      warm_lines('{c});
+      first = new_block("dr18 partial store");
+      first.add(store(a + 32'h8, 8'h3C, random.next(), 10'h180, 0));
+      first.hold_commit = 1;
+      second = new_block("dr18 miss");
+      op = load(b, 8'hFF, 10'h181, 1);
+      op.hold = 1;
+      second.add(op);
+      run(first);
+      run(second);
+      wait_arrived(first, 200);
+      u_array.release_op(second, 0);
+      while (u_l2.last_read_line != b[31:6]) begin
+        tick(1);
+      end
+      tick(offset);
+      first.hold_commit = 0;
+      wait_idle(2000, "dr18 blocks");
+      later = new_block("dr18 later");
+      later.add(load(a + 32'h8, 8'hFF, 10'h182, 0));
+      later.add(load(a, 8'hFF, 10'h183, 1));
+      later.add(load(b, 8'hFF, 10'h184, 2));
+      later.add(load(c, 8'hFF, 10'h185, 3));
+      run(later);
+      wait_idle(2000, "dr18 later loads");
+    end
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 8;
+  endtask
+
+  task automatic dr19_double_reset_open_read();
+    tb_block block;
+    u_l2.latency_min = 40;
+    u_l2.latency_max = 40;
+    block = new_block("dr19 first read");
+    block.add(load(line_address(1, 40, 13), 8'hFF, 10'h190, 0));
+    run(block);
+    while (u_l2.reads_open() == 0) begin
+      tick(1);
+    end
+    core_reset(6);
+    wait_idle(4000, "dr19 block after the first reset");
+    block = new_block("dr19 second read");
+    block.add(load(line_address(1, 41, 13), 8'hFF, 10'h191, 0));
+    run(block);
+    while (u_l2.reads_open_from_before_reset() != 0 || u_l2.reads_open() == 0) begin
+      tick(1);
+    end
+    core_reset(6);
+    block = new_block("dr19 after the second reset");
+    block.add(load(line_address(1, 42, 13), 8'hFF, 10'h192, 0));
+    block.add(load(line_address(1, 40, 13) + 32'h18, 8'hFF, 10'h193, 1));
+    run(block);
+    wait_idle(4000, "dr19 blocks");
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 8;
+    block = new_block("dr19 again");
+    block.add(load(line_address(1, 41, 13) + 32'h8, 8'hFF, 10'h194, 2));
+    block.add(load(line_address(1, 42, 13) + 32'h10, 8'hFF, 10'h195, 3));
+    run(block);
+    wait_idle(4000, "dr19 loads again");
+  endtask
+
+  task automatic test_directed(int part);
+    string name;
+    if ($value$plusargs("case=%s", name)) begin
+      cases.push_back(name);
+    end else if (part != 2) begin
+      cases = '{"dr1_two_store_merge", "dr2_dispatch_trained_load", "dr3_overflow_youngest_arrival",
+                "dr4_miss_behind_store", "dr5_one_slice_rate", "dr6_commit_after_last_store", "dr7_reset_open_fills"};
+    end else begin
+      cases = '{"dr8_flush_in_flight_arrival", "dr10_entry_reuse_forward", "dr11_late_store_younger_forward",
+                "dr16_commit_l2_stall", "dr17_held_op_across_flush", "dr18_fill_replaces_draining_way",
+                "dr19_double_reset_open_read"};
+    end
+    set_control(32'h1);
+    foreach (cases[i]) begin
+      case_begin(cases[i]);
+      case (cases[i])
+        "dr1_two_store_merge": dr1_two_store_merge();
+        "dr2_dispatch_trained_load": dr2_dispatch_trained_load();
+        "dr3_overflow_youngest_arrival": dr3_overflow_youngest_arrival();
+        "dr4_miss_behind_store": dr4_miss_behind_store();
+        "dr5_one_slice_rate": dr5_one_slice_rate();
+        "dr6_commit_after_last_store": dr6_commit_after_last_store();
+        "dr7_reset_open_fills": dr7_reset_open_fills();
+        "dr8_flush_in_flight_arrival": dr8_flush_in_flight_arrival();
+        "dr10_entry_reuse_forward": dr10_entry_reuse_forward();
+        "dr11_late_store_younger_forward": dr11_late_store_younger_forward();
+        "dr16_commit_l2_stall": dr16_commit_l2_stall();
+        "dr17_held_op_across_flush": dr17_held_op_across_flush();
+        "dr18_fill_replaces_draining_way": dr18_fill_replaces_draining_way();
+        "dr19_double_reset_open_read": dr19_double_reset_open_read();
+        default: fail($sformatf("unknown case %s", cases[i]));
+      endcase
+      wait_idle(4000, cases[i]);
+      if (u_array.predictor_enable) begin
+        set_control(32'h1);
+      end
+      case_end(cases[i]);
+    end
+    check_counters("directed");
+  endtask
+
+  // watchdog
+  longint watchdog_cycles = 80000;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
+      u_array.dump();
+      u_l2.dump();
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+  end
+
+  // run selection
+  initial begin
+    string test;
+    int    seed;
+    int    part;
+    cycle = 0;
+    errors = 0;
+    error_prints = 0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("part=%d", part)) begin
+      part = 1;
+    end
+    random = new(seed * 977 + 13);
+    u_array.seed(seed * 31 + 7);
+    u_l2.seed(seed * 17 + 3);
+    if (test == "predictor") begin
+      watchdog_cycles = 120000;
+    end
+
+    // power-on with both resets
+    repeat (8) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1;
+    axi_rst_n = 1;
+    tick(8);
+    counter_baseline();
+
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random(seed);
+      "predictor": test_predictor();
+      "overflow": test_overflow();
+      "misses": test_misses();
+      "resets": test_resets();
+      "registers": test_registers();
+      "directed": test_directed(part);
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    wait_idle(20000, "the run");
+    tick(20);
+    if (!quiet()) begin
+      fail("traffic seen after the run was idle");
+    end
+    finish_run();
+  end
+
+endmodule
