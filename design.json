@@ -81,8 +81,8 @@
       "+test=directed +part=2"
     ]
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/spec.rst",
+  "model": "tb/lsq_array_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram7_64x21",
@@ -90,7 +90,19 @@
     "lsq_slice"
   ],
   "platform": "asap7",
-  "flow": null,
-  "goal": null,
-  "lineage": null
+  "flow": {
+    "config": "flow/lsq_top/config.mk",
+    "sdc": [
+      "constraints/lsq_top.func.sdc",
+      "constraints/lsq_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_load_throughput",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

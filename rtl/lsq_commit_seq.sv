@@ -148,7 +148,7 @@ module lsq_commit_seq
 
   // event sources
   assign fault_live = fault_valid && slot_active[fault_token[7:5]] && (slot_gen[fault_token[7:5]] == fault_gen) && !named[fault_token[7:5]] && !(committing && (fault_token[7:5] == head));
-  assign committed_ready = committing && stores_done && (&drain_seen);
+  assign committed_ready = committing && stores_done && (&(drain_seen | drain_done));
   assign arrived_ready = all_arrived & slot_active & ~arrived_sent;
 
   lsq_spine_pick #(

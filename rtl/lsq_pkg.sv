@@ -9,7 +9,7 @@ package lsq_pkg;
 
   // credits across the spine to slice boundary
   localparam int REQUEST_CREDITS = 6;
-  localparam int RESPONSE_CREDITS = 6;
+  localparam int RESPONSE_CREDITS = 8;
   localparam int DRAIN_CREDITS = 4;
   localparam int MISS_CREDITS = 2;
 

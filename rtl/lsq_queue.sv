@@ -18,6 +18,7 @@ module lsq_queue
   input  logic [9:0]             new_hash,
   input  logic [1:0]             new_port,
   input  logic                   new_dependent,
+  input  logic                   new_stale,
   output logic                   new_take,
 
   // slot state and tracker broadcast
@@ -90,6 +91,7 @@ module lsq_queue
 );
 
   localparam int N = LSQ_ENTRIES;
+  localparam int CREDIT = $clog2(RESPONSE_CREDITS + 1);
 
   // entries
   logic [N-1:0]     valid_q;
@@ -118,6 +120,7 @@ module lsq_queue
 
   // replay register
   logic             replay_valid_q;
+  logic             replay_drop;
   logic             replay_continue_q;
   logic [INDEX-1:0] replay_entry_q;
   logic [7:0]       replay_token_q;
@@ -258,7 +261,7 @@ module lsq_queue
   logic [N-1:0]     addr_column [31:3];
   logic [N-1:0]     port_column [2];
   logic             pick_load;
-  logic [2:0]       credits_q;
+  logic [CREDIT-1:0] credits_q;
   logic             reserve;
   logic [N-1:0]     entry_safe;
 
@@ -288,7 +291,7 @@ module lsq_queue
   assign source_slot = source_token[7:5];
   assign source_lsid = source_token[4:0];
   assign source_age = source_slot - head_slot;
-  assign source_alive = slot_active[source_slot] && (slot_gen[source_slot] == source_gen) && !dropped_q[source_slot];
+  assign source_alive = slot_active[source_slot] && (slot_gen[source_slot] == source_gen) && !dropped_q[source_slot] && !(source_new && new_stale);
   assign source_safe = slot_safe[source_slot] || (slot_at_oldest[source_slot] && (source_lsid < oldest_token[4:0]));
 
   // token, address and mask compare against every entry
@@ -396,9 +399,9 @@ module lsq_queue
 
   assign wait_dependence = new_dependent && !source_safe && source_new;
   assign wait_fill = (|arrival_fill_busy) && !source_continue && !wait_dependence;
-  assign no_credit = (credits_q == 3'd0) && !source_continue && !wait_dependence && !wait_fill;
+  assign no_credit = (credits_q == '0) && !source_continue && !wait_dependence && !wait_fill;
   assign issue = !wait_dependence && !wait_fill && !no_credit;
-  assign reserve = load_apply && !source_continue && (credits_q != 3'd0);
+  assign reserve = load_apply && !source_continue && (credits_q != '0);
 
   assign replay_entry = decode(replay_entry_q);
   assign arrival_target = apply ? (allocate ? allocate_entry : replay_entry) : '0;
@@ -651,7 +654,7 @@ module lsq_queue
   end
 
   // bytes gathered by earlier passes, held for one load at a time
-  assign continue_dropped = replay_take && replay_continue_q && !apply;
+  assign continue_dropped = replay_drop && replay_continue_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -687,12 +690,12 @@ module lsq_queue
     rsp_data <= merged;
   end
 
-  // response credits, reserved at a load's first pass and returned when it waits
+  // response credits, reserved at a load's first pass and returned when it waits or its later pass is dropped
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      credits_q <= 3'(RESPONSE_CREDITS);
+      credits_q <= CREDIT'(RESPONSE_CREDITS);
     end else begin
-      credits_q <= credits_q + 3'(rsp_credit) + 3'(credit_return) + 3'(e3_unissued_q) - 3'(reserve);
+      credits_q <= credits_q + CREDIT'(rsp_credit) + CREDIT'(credit_return) + CREDIT'(e3_unissued_q) + CREDIT'(continue_dropped) - CREDIT'(reserve);
     end
   end
 
@@ -733,7 +736,11 @@ module lsq_queue
     assign read_port[b] = |(read_select & port_column[b]);
   end
 
-  assign pick_load = !drain_reading && !continue_ok && replay_free && (|replay_candidate) && (credits_q != 3'd0);
+  assign pick_load = !drain_reading && !continue_ok && replay_free && (|replay_candidate) && (credits_q != '0);
+
+  // a held replay is dropped in any cycle its slot is not alive, because the
+  // generation bit alone cannot tell two dispatches apart
+  assign replay_drop = replay_valid_q && !source_alive;
 
   // replay register, a load's next pass ahead of a replay from the queue
   always_ff @(posedge clk) begin
@@ -746,7 +753,7 @@ module lsq_queue
     end else if (pick_load) begin
       replay_valid_q <= 1'b1;
       replay_continue_q <= 1'b0;
-    end else if (replay_take) begin
+    end else if (replay_take || replay_drop) begin
       replay_valid_q <= 1'b0;
     end
   end

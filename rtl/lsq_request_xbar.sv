@@ -35,6 +35,7 @@ module lsq_request_xbar
 
   localparam int SOURCES = PORTS * ENTRIES;
   localparam int PAYLOAD = 121;
+  localparam int CREDIT = $clog2(REQUEST_CREDITS + 1);
 
   logic [SOURCES-1:0][PAYLOAD-1:0] source;
   logic [SOURCES-1:0][SLICES-1:0]  source_select;
@@ -52,8 +53,8 @@ module lsq_request_xbar
 
   for (genvar k = 0; k < SLICES; k++) begin : g_slice
     logic       credit_in;
-    logic [2:0] credit;
-    logic [2:0] credit_next;
+    logic [CREDIT-1:0] credit;
+    logic [CREDIT-1:0] credit_next;
     logic       credit_ok;
     logic [1:0] first_port;
     logic [PORTS-1:0] request;
@@ -100,20 +101,20 @@ module lsq_request_xbar
     end
 
     // credits and round robin
-    assign credit_next = credit + 3'(credit_in) - 3'(send);
+    assign credit_next = credit + CREDIT'(credit_in) - CREDIT'(send);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slice_req_valid[k] <= 1'b0;
         credit_in <= 1'b0;
-        credit <= 3'(REQUEST_CREDITS);
+        credit <= CREDIT'(REQUEST_CREDITS);
         credit_ok <= 1'b1;
         first_port <= 2'd0;
       end else begin
         slice_req_valid[k] <= send;
         credit_in <= slice_req_credit[k];
         credit <= credit_next;
-        credit_ok <= (credit_next != 3'd0);
+        credit_ok <= (credit_next != '0);
         if (send) begin
           first_port <= port + 2'd1;
         end

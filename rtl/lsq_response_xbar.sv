@@ -54,6 +54,7 @@ module lsq_response_xbar
       logic [63:0]      stored_data;
       logic [2:0]       slot;
       logic             gen;
+      logic             gone;
 
       lsq_clock_gate u_gate (
         .clk         (clk),
@@ -76,12 +77,14 @@ module lsq_response_xbar
       assign entry_token[e] = stored_token;
       assign entry_data[e] = stored_data;
 
-      // a response of a flushed block is dropped when it reaches the head
+      // a response of a flushed block is dropped when it reaches the head, and it
+      // stays stale even if its slot is dispatched again with the same generation bit
       assign slot = write[e] ? slice_rsp_token[k][7:5] : stored_token[7:5];
       assign gen = write[e] ? slice_rsp_gen[k] : stored_gen;
+      assign gone = !slot_active_next[slot] || (slot_gen_next[slot] != gen);
 
       always_ff @(posedge clk) begin
-        stale[e] <= !slot_active_next[slot] || (slot_gen_next[slot] != gen);
+        stale[e] <= gone || (stale[e] && !write[e]);
       end
     end
 

@@ -93,6 +93,7 @@ module lsq_slice
   logic [9:0]             new_hash;
   logic [1:0]             new_port;
   logic                   new_dependent;
+  logic                   new_stale;
   logic                   new_take;
   logic                   rsp_credit_q;
   logic [SLOTS-1:0]       slot_active_q;
@@ -216,6 +217,7 @@ module lsq_slice
     .new_hash          (new_hash),
     .new_port          (new_port),
     .new_dependent     (new_dependent),
+    .new_stale         (new_stale),
     .new_take          (new_take),
     .predict_hash      (predict_hash),
     .predict_dependent (predict_dependent),
@@ -271,6 +273,7 @@ module lsq_slice
     .new_hash          (new_hash),
     .new_port          (new_port),
     .new_dependent     (new_dependent),
+    .new_stale         (new_stale),
     .new_take          (new_take),
     .slot_active       (slot_active_q),
     .slot_gen          (slot_gen_q),

@@ -29,6 +29,7 @@ module lsq_slice_input
   output logic [9:0]  new_hash,
   output logic [1:0]  new_port,
   output logic        new_dependent,
+  output logic        new_stale,
   input  logic        new_take,
 
   // predictor lookup of the registered request
@@ -78,6 +79,7 @@ module lsq_slice_input
 
   // the head register and the queue behind it hold REQUEST_CREDITS requests
   localparam int DEPTH = REQUEST_CREDITS - 1;
+  localparam int COUNT = $clog2(DEPTH + 1);
   localparam int WIDTH = 124;
 
   logic             reset_q;
@@ -95,7 +97,13 @@ module lsq_slice_input
   logic [DEPTH-1:0] read_q;
   logic [DEPTH-1:0] write_q;
   logic [DEPTH-1:0] entry_clock;
-  logic [2:0]       count_q;
+  logic [COUNT-1:0] count_q;
+  logic             head_stale_q;
+  logic [DEPTH-1:0] stale_q;
+  logic [DEPTH-1:0] entry_gone;
+  logic             request_gone;
+  logic             head_gone;
+  logic             queue_head_stale;
   logic             queue_empty;
   logic             push;
   logic             pop;
@@ -164,7 +172,7 @@ module lsq_slice_input
   assign {new_dependent, new_store, new_addr, new_data, new_mask, new_token, new_gen, new_hash, new_port} = head_valid_q ? head_q : predicted_request;
 
   // a taken head is refilled from the queue, or else from the input register
-  assign queue_empty = (count_q == 3'd0);
+  assign queue_empty = (count_q == '0);
   assign pop = head_valid_q && new_take && !queue_empty;
   assign load_head = head_valid_q ? (new_take && (!queue_empty || request_valid_q)) : (request_valid_q && !new_take);
   assign head_next = (head_valid_q && !queue_empty) ? queue_head : predicted_request;
@@ -182,7 +190,7 @@ module lsq_slice_input
       end else begin
         head_valid_q <= request_valid_q && !new_take;
       end
-      count_q <= count_q + 3'(push) - 3'(pop);
+      count_q <= count_q + COUNT'(push) - COUNT'(pop);
       if (pop) begin
         read_q <= {read_q[DEPTH-2:0], read_q[DEPTH-1]};
       end
@@ -219,6 +227,7 @@ module lsq_slice_input
     end
 
     assign queue_q[i] = stored_q;
+    assign entry_gone[i] = gone(stored_q[20:18], stored_q[12]);
   end
 
   for (genvar b = 0; b < WIDTH; b++) begin : g_queue_head
@@ -226,6 +235,33 @@ module lsq_slice_input
       assign queue_column[b][i] = queue_q[i][b];
     end
     assign queue_head[b] = |(queue_column[b] & read_q);
+  end
+
+  // a request whose slot is flushed while it waits stays stale, so that a later
+  // dispatch that restores the generation bit cannot revive it
+  assign request_gone = gone(request_q[20:18], request_q[12]);
+  assign head_gone = gone(head_q[20:18], head_q[12]);
+  assign queue_head_stale = |(read_q & (stale_q | entry_gone));
+  assign new_stale = head_valid_q && head_stale_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      head_stale_q <= 1'b0;
+      stale_q <= '0;
+    end else begin
+      if (load_head) begin
+        head_stale_q <= (head_valid_q && !queue_empty) ? queue_head_stale : request_gone;
+      end else begin
+        head_stale_q <= head_stale_q || head_gone;
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push && write_q[i]) begin
+          stale_q[i] <= request_gone;
+        end else begin
+          stale_q[i] <= stale_q[i] || entry_gone[i];
+        end
+      end
+    end
   end
 
   // credit return
@@ -236,5 +272,10 @@ module lsq_slice_input
       req_credit <= new_valid && new_take;
     end
   end
+
+  // slot in token bits [20:18], generation in bit 12
+  function automatic logic gone(input logic [2:0] slot, input logic gen);
+    gone = !slot_active_q[slot] || (slot_gen_q[slot] != gen);
+  endfunction
 
 endmodule
