@@ -7,8 +7,9 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets, and reported only faults that they
 could show with a failing case. DR-1 to DR-15 are their findings. DR-16 to
 DR-20 came from a second set of cases worked through the corrected plan and
-its interface decisions. The plan was corrected as stated below, and no
-requirement was eased.
+its interface decisions. MC-1 and MC-2 came from the model check of the
+corrected plan. The plan was corrected as stated below, and no requirement was
+eased.
 
 Directed cases run as ``test=directed`` with the case name given. The message
 model and the pipeline model are the two Murphi models of the ordering rules.
@@ -62,8 +63,9 @@ model and the pipeline model are the two Murphi models of the ordering rules.
      - Four credits over a loop of up to 6 cycles capped four slices at 2.67
        operations a cycle before matching losses, against 2.4.
      - serious
-     - Request and response credits are sized to their loops, 6 at the planned
-       stages and 8 with a station on both legs.
+     - Credits are sized to the loops of the RTL, 6 request credits for the
+       5-cycle request loop and 8 response credits for the 7-cycle response
+       loop.
      - ``test=workload``, ``FIGURE load_throughput`` at least 2.4; case
        ``dr5_one_slice_rate``, cache-hit loads from all ports to one slice, at
        least 0.95 loads a cycle over 1,000 cycles
@@ -185,3 +187,24 @@ model and the pipeline model are the two Murphi models of the ordering rules.
      - A 10 ps pin skew budget is added to the setup and hold uncertainty of
        paths between the two clocks and stated in the integration notes.
      - flat hold at FF on paths between ``clk`` and ``axi_clk``
+   * - MC-1
+     - With a one-bit generation, an arrival report or a load response of a
+       flushed block still held in a buffer matched the block after two more
+       dispatches of its slot. The new block could then send its
+       stores-arrived event before its store arrived, or take the old
+       response.
+     - serious
+     - Every buffer that can hold a slot's items drops them in any cycle in
+       which the slot is inactive, and ``FLUSH_CLEAN`` covers the longest such
+       path, so no item lives through a dispatch of its slot.
+     - case ``mc1_stale_item_two_dispatches``; message model
+   * - MC-2
+     - A load's miss to line A was sent in the cycle in which the drain of a
+       committed partial store to A started. The drain's lookup missed, the
+       store went to L2 behind the read, and the fill installed A without the
+       store's byte.
+     - serious
+     - A miss to a line is not sent while the drain holds a store to that
+       line, and the drain checks for an outstanding fill of its line at its
+       tag lookup.
+     - case ``mc2_drain_miss_same_line``; pipeline model

@@ -5,8 +5,8 @@ Integration notes
 Estella-LSQ is delivered as one hardened block, ``lsq_top``, for each of the
 sixteen compute arrays of the accelerator. It contains four copies of the
 hardened slice ``lsq_slice`` around its own spine logic. Its ports, protocols
-and registers are given in the interface document, and its floorplan and
-budgets in the specification.
+and registers are given in *Estella-LSQ interface*, and its floorplan and
+budgets in *Estella-LSQ specification*.
 
 Clocks
 ======
@@ -32,7 +32,9 @@ active low, asynchronous at the pin and synchronized inside. Each must be held
 low for at least 4 cycles of its clock. At power-on both are asserted
 together, which also clears the L2 epoch bit, and they may be released in
 either order. Either may later be asserted alone, with the effects given in
-the interface document.
+section Resets of *Estella-LSQ interface*. The two may be asserted together
+only while L2 has no read outstanding, because the epoch bit then clears and
+can return to the epoch of a read still open.
 
 L2 is not reset with the core domain. After a core reset ends, the reset
 source may assert ``rst_n`` again only after L2 has returned every fill of the
@@ -53,6 +55,14 @@ head's stores-arrived event and after every load of the block has been
 answered, and it answers every violation or overflow event by flushing the
 named block unless it has already done so.
 
+After a flush accepted at edge t, no response, event or L2 write of a flushed
+block is driven from edge t+2 on. The array discards the responses and events
+of a flushed block that it samples up to edge t+2. With prediction off
+(``CTRL.PRED_EN`` = 0) a block whose own late store violates one of its loads
+can repeat the violation on every new dispatch. Forward progress then rests
+on the array, which must offer that block's stores before its loads when it
+dispatches the block again.
+
 L2
 ==
 
@@ -60,8 +70,10 @@ L2 must serve its request channel in order, so that a read returns every write
 accepted before it. It must answer every read with eight fill beats that carry
 the read's id, whatever happens to the core domain, and it must return the id
 unchanged including the epoch bit. It may interleave the beats of different
-reads. Writes have no answer. No other agent may write the lines that the
-array uses between two core resets, because the bank is not kept coherent.
+reads. Writes carry the id ``{epoch, slice, 0}``, where the slice is the one
+that owns the line, and have no answer. No other agent may write the lines
+that the array uses between two core resets, because the bank is not kept
+coherent.
 
 Physical integration
 ====================
@@ -87,8 +99,9 @@ over the 29 by 29 um box. M6, M7 and the power grid on M8 and M9 cross it.
 
 The block routes signals up to M7 and carries its power on M8 and M9. It is fed
 from VDD and VSS bumps on M9 in a checkerboard on a 40 um grid centred on the
-die, as set out in the specification. The static IR drop limit of 3% per rail
-is measured from those bumps and split as 2% at the top and 1% in the slice.
+die, as set out in *Estella-LSQ specification*. The static IR drop limit of 3%
+per rail is measured from those bumps and split as 2% at the top and 1% in the
+slice.
 The chip's drop up to the bumps is outside this budget.
 
 Hand-off views

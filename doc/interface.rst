@@ -140,7 +140,8 @@ There are four request ports, ``p`` = 0 to 3, all on ``clk``.
      - instruction-address hash, indexes the dependence predictor
 
 ``req{p}_ready`` is a register. It is low while the port's four-entry ingress
-queue is full and during a core reset.
+queue is full and during a core reset, and it is high after any edge that
+leaves a free entry.
 
 Response ports
 --------------
@@ -407,8 +408,9 @@ design never needs to know how many loads it has.
 
 The array offers an operation only after the dispatch of its block has been
 accepted, so the earliest edge that can accept it is the one after the
-dispatch. An operation accepted for a slot that is not in flight is dropped
-without a response or any other effect. Operations of one block may be offered
+dispatch. An operation accepted for a slot that is not in flight, including
+one accepted at the same edge as its block's dispatch, is dropped without a
+response or any other effect. Operations of one block may be offered
 on any ports in any interleaving.
 
 Loads
@@ -460,7 +462,10 @@ it, the slice reports a violation naming the block of the oldest of those
 loads, with that load's token and hash, and sets the load's predictor bit. This
 is reported even when the load's bytes came from a store younger than the
 arriving one and its value is correct. With ``CTRL.PRED_EN`` cleared every load
-is predicted independent, and violations still train the predictor.
+is predicted independent, and violations still train the predictor. A block
+whose own late store violates one of its loads then violates again on every
+new dispatch, unless the array orders the block's stores first, as required in
+`Rules on the environment`_.
 
 Block commands
 ==============
@@ -479,7 +484,7 @@ both high.
      - dispatch
      - The slot must be the tail (the slot after the youngest block in flight,
        or the head when none is in flight) and free. ``blk_store_mask`` gives
-       the block's stores. The slot is in flight from the accepting edge.
+       the block's stores. The slot is in flight after the accepting edge.
    * - 1
      - commit
      - Legal only for the head, only after its stores-arrived event, once per
@@ -488,11 +493,19 @@ both high.
    * - 2
      - flush
      - Removes the named block and every younger block in flight. The named
-       slot becomes the tail. A flush of a slot not in flight is accepted and
-       ignored. A flush must not name a committed block.
+       slot becomes the tail.
    * - 3
      - reserved
      - Accepted and ignored.
+
+A command that breaks these rules is accepted and ignored, with no effect on
+any block. This covers a dispatch that does not name the tail or names a slot
+in flight (for example with eight blocks in flight), a commit that does not
+name the head, comes before the head's stores-arrived event or repeats an
+accepted commit, and a flush that names a slot not in flight or the head after
+its commit was accepted. An ignored flush still counts in ``FLUSHES``. A commit
+accepted before every load of its block has been answered cannot be detected
+and is a protocol error.
 
 ``blk_ready`` is a register. It is low during a core reset and in the eight
 cycles after a flush is accepted, while the pipelines are cleared, and high
@@ -506,9 +519,10 @@ A committed block stays in flight and remains the head until its committed
 event. The slot is then free, and the next block becomes the head.
 
 After a flush accepted at edge t, no response, event or L2 write of a flushed
-block appears at a port from edge t+2 on. L2 writes of a flushed block never
-appear, because only committed blocks write L2 and a committed block is never
-flushed.
+block is driven at a port from edge t+2 on. The last of them may be driven at
+edge t+1, where the array samples it at edge t+2. L2 writes of a flushed block
+never appear, because only committed blocks write L2 and a committed block is
+never flushed.
 
 Block events
 ============
@@ -543,23 +557,30 @@ Block events
      - when an operation arrives at a slice whose queue is full
 
 A block without stores receives its stores-arrived event a few cycles after its
-dispatch, and its committed event a few cycles after its commit. The
+dispatch, and its committed event within 8 cycles of its commit. The
 committed event of a block always follows its stores-arrived event.
 
+When several events are due in one cycle, a violation or overflow is sent
+first, then the committed event, then stores-arrived events, oldest block
+first. Violation and overflow events together name each block at most once per
+dispatch. When they would name several blocks at once, only the oldest is
+named, because its flush removes the others.
+
 The array answers a violation or an overflow by flushing the named block, which
-removes every younger block too. Either event may name one block more than
-once before the flush is accepted. The array flushes on the first and ignores
-later events that name a slot it has already flushed. No event names a block
-from the second edge after its flush was accepted, and neither kind names a
+removes every younger block too. An event may still name a block that the
+array has already flushed as part of an older one, and the array ignores an
+event that names a slot it has already flushed. No event names a block from
+the second edge after its flush was accepted, and neither kind names a
 committed block. Once the head's stores-arrived event has been sent, no
 violation names the head, because its loads can only be overtaken by its own
 stores.
 
 An overflow names the youngest block among the operations held in the full
 slice and the arriving one, which may be the arriving operation's own block.
-Operations of the named block that reach that slice afterwards are dropped
-until the flush. An overflow never names the head, because one block has at
-most 32 operations and a slice holds 32 or more. A slice whose entries are
+The named block's operations held in that slice are dropped at once, and those
+that reach the slice afterwards are dropped until the flush. An overflow never
+names the head, because one block has at most 32 operations and a slice holds
+32 or more. A slice whose entries are
 free but still waiting for reads launched before they were freed holds the
 arrival back for those few cycles and does not report an overflow.
 
@@ -581,8 +602,9 @@ write has no answer.
 
 Writes appear in global token order, which is commit order of the blocks and
 LSID order within a block. A read of a line never overtakes a committed store
-to that line that was waiting to be sent when the miss arose. Only load misses
-read lines, because the bank does not allocate on a store miss.
+to that line that was being drained in its slice or waiting to be sent when the
+miss arose. Only load misses read lines, because the bank does not allocate on
+a store miss.
 
 L2 must serve its request channel in order, so that a read returns every write
 accepted before it. Fill beats of different ids may interleave, and beats of
@@ -593,15 +615,17 @@ Ids and epoch
 -------------
 
 ``l2_req_id`` is ``{epoch, slice[1:0], miss}``. ``slice`` is the slice that
-sent the read and ``miss`` is which of its two miss registers. Writes carry
-``miss`` 0. At most eight reads are outstanding, and no two outstanding reads
-of one epoch share an id.
+owns the line (address bits [7:6]), which sent the read or drained the store,
+and ``miss`` is which of its two miss registers sent a read. A write's id is
+``{epoch, slice[1:0], 0}``. At most eight reads are outstanding, and no two
+outstanding reads of one epoch share an id.
 
-The epoch bit is 0 while ``rst_n`` and ``axi_rst_n`` are both asserted and
-toggles at the end of every core reset, so the first epoch after power-on is
-1. A core reset alone does not clear it. A fill beat whose id carries the other
-epoch is accepted and dropped, because L2 is not reset with the core and still
-answers reads issued before the reset.
+The epoch bit is 0 while ``rst_n`` and ``axi_rst_n`` are both asserted, as seen
+after their synchronizers. It toggles at the end of every core reset, at the
+``clk`` edge at which the core readies rise, so the first epoch after power-on
+is 1. A core reset alone does not clear it. A fill beat whose id carries the
+other epoch is accepted and dropped, because L2 is not reset with the core and
+still answers reads issued before the reset.
 
 Registers
 =========
@@ -646,12 +670,12 @@ The registers are 32 bits wide at byte addresses of the AXI4-Lite slave.
      - ``VIOLATIONS``
      - RO
      - 0
-     - violation events sent, repeats included
+     - violation events sent
    * - 0x018
      - ``OVERFLOWS``
      - RO
      - 0
-     - overflow events sent, repeats included
+     - overflow events sent
    * - 0x01C
      - ``FLUSHES``
      - RO
@@ -661,7 +685,7 @@ The registers are 32 bits wide at byte addresses of the AXI4-Lite slave.
      - ``LOAD_HITS``
      - RO
      - 0
-     - load responses whose bank lookup hit, all slices
+     - load responses whose last bank lookup hit, all slices
    * - 0x024
      - ``LOAD_MISSES``
      - RO
@@ -681,7 +705,8 @@ The registers are 32 bits wide at byte addresses of the AXI4-Lite slave.
    * - ``CTRL``
      - 1
      - ``PRED_AUTO_CLEAR``. With 1 each slice clears its predictor every
-       65,536 ``clk`` cycles, counted from the end of the core reset.
+       65,536 ``clk`` cycles, counted from its own reset, which ends a few
+       cycles after the core reset.
    * - ``CMD``
      - 0
      - Writing 1 clears the predictor in every slice.
@@ -693,7 +718,8 @@ The registers are 32 bits wide at byte addresses of the AXI4-Lite slave.
      - The core domain is out of reset.
    * - ``STATUS``
      - 15:8
-     - Bit 8+s is set while slot s is in flight.
+     - Bit 8+s is set while slot s is in flight, from the edge after the
+       command that changes it.
    * - ``STATUS``
      - 18:16
      - The head slot.
@@ -705,9 +731,17 @@ accepted by L2 once the channel is idle. A load answered entirely from stores
 still looks up the bank and counts by the result. ``CTRL`` and ``CMD`` live in
 the AXI domain. The core sees a ``CTRL`` change from the next ``clk`` edge,
 and a load that reaches its slice's predictor within a few cycles of it may use
-either setting. A ``CMD`` write
-acts exactly once in the core. During a core reset it is answered OKAY and has
-no effect.
+either setting.
+
+A ``CMD`` write acts exactly once in the core. When it is accepted at edge A,
+which is both an ``axi_clk`` and a ``clk`` edge, a counter clear acts at
+``clk`` edge A+1. After the clear the counters count the events driven on the
+event port from edge A+1 on and the flushes accepted from edge A on.
+``LOAD_HITS`` and ``LOAD_MISSES`` count pulses from the slices that are not
+aligned with the ports, so a load in progress at the clear may fall on either
+side. A predictor clear takes effect in every slice at ``clk`` edge A+4, and a
+load that reads its predictor near that edge may see either state. During a
+core reset a ``CMD`` write is answered OKAY and has no effect.
 
 A read of an unlisted address returns 0 with SLVERR, and a write to one is
 ignored with SLVERR. A write to a read-only register is ignored with OKAY.
@@ -735,27 +769,33 @@ Resets
 
 Each reset passes a two-stage synchronizer in its own clock domain, so both
 its assertion and its release act a few edges after the pin changes. A reset
-must be held low for at least 4 cycles of its domain's clock.
+must be held low for at least 4 cycles of its domain's clock. Edges below are
+counted from the first edge of the domain's clock that samples the new level
+of the pin as edge 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 14 26 34 26
 
    * - reset
      - takes hold
-     - first transfer accepted
+     - readies high again
+     - limit
    * - ``rst_n``
-     - at the 4th ``clk`` edge after ``rst_n`` falls at the latest
-     - ``req{p}_ready``, ``blk_ready`` and ``l2_fill_ready`` rise together,
-       high after the 4th ``clk`` edge after ``rst_n`` rises at the latest, so
-       the first transfer is accepted at edge 5 at the latest
+     - at ``clk`` edge 3 after ``rst_n`` falls
+     - after ``clk`` edge 3 after ``rst_n`` rises, with ``req{p}_ready``,
+       ``blk_ready`` and ``l2_fill_ready`` rising together, so the first
+       transfer is accepted at edge 4
+     - edge 4 for both, first transfer at edge 5
    * - ``axi_rst_n``
-     - at the 3rd ``axi_clk`` edge after ``axi_rst_n`` falls at the latest
-     - ``s_axi_arready`` is high after the 3rd ``axi_clk`` edge after
-       ``axi_rst_n`` rises at the latest, and so are ``s_axi_awready`` and
-       ``s_axi_wready`` when both write valids are high at that edge
+     - at ``axi_clk`` edge 3 after ``axi_rst_n`` falls
+     - after ``axi_clk`` edge 3 after ``axi_rst_n`` rises for
+       ``s_axi_arready``, and for ``s_axi_awready`` and ``s_axi_wready``
+       when both write valids are high at that edge
+     - edge 3 for both
 
-A port accepts a transfer in the first cycle in which its ready is high.
+The design meets the limits, which are what the environment may rely on. A
+port accepts a transfer in the first cycle in which its ready is high.
 
 Core reset alone
 ----------------
@@ -765,10 +805,10 @@ ready is low and ``rsp{p}_valid``, ``blk_evt_valid`` and ``l2_req_valid`` are
 low. Every block in flight, every queue entry, every ingress entry and every
 pending response, event and L2 request is dropped. The bank's valid bits and
 the predictors are cleared, the counters and ``STATUS`` read 0, and the head
-and tail return to slot 0. The epoch bit toggles as the reset ends, and fill
-beats of reads issued before it are dropped. Until the reset takes hold the
-ports work as usual, and transfers accepted between the fall of ``rst_n`` and
-that edge are dropped with everything else.
+and tail return to slot 0. The epoch bit toggles at the edge at which the
+readies rise, and fill beats of reads issued before the reset are dropped.
+Until the reset takes hold the ports work as usual, and transfers accepted
+between the fall of ``rst_n`` and that edge are dropped with everything else.
 
 A block whose committed event was not sent may have written a prefix of its
 stores, in LSID order, to L2. The L2 image after the reset holds exactly the
@@ -790,7 +830,11 @@ Power-on
 --------
 
 When both resets are asserted together, both domains behave as above, and the
-epoch bit is cleared as well. The two may be released in either order.
+epoch bit is cleared as well. The two may be released in either order. Both
+may be asserted together only while L2 has no read outstanding, as at
+power-on. Otherwise the epoch, cleared and then toggled to 1 as the core reset
+ends, can equal the epoch of a read still open, whose fill would then be taken
+for a new miss.
 
 Meeting requests
 ================
@@ -835,17 +879,27 @@ outcome.
        the tokens, not by the arrival order.
    * - arrival at a full queue
      - An overflow names the youngest block among the held operations and the
-       arrival, as in `Block events`_.
+       arrival, as in `Block events`_. The named block's operations in that
+       slice are dropped at once.
+   * - violations or overflows of several blocks at once
+     - Only the oldest named block is reported, and each block at most once
+       per dispatch.
+   * - several events due in one cycle
+     - Violation or overflow first, then committed, then stores-arrived,
+       oldest block first.
+   * - illegal block command
+     - Accepted and ignored, as in `Block commands`_.
    * - flush against operations on the ports
      - Operations of a flushed block accepted before or after the flush are
        dropped. Of those accepted before a flush accepted at edge t, only
-       responses up to edge t+1, line fills and predictor training remain. An operation held on a port across
-       a flush is accepted and dropped while its slot is not in flight.
+       responses driven up to edge t+1, line fills and predictor training
+       remain. An operation held on a port across a flush is accepted and
+       dropped while its slot is not in flight.
    * - flush against responses
-     - Responses of flushed loads may appear up to edge t+1, and never
+     - Responses of flushed loads may be driven up to edge t+1, and never
        later.
    * - flush against events
-     - Events naming a flushed block may appear up to edge t+1, and never
+     - Events naming a flushed block may be driven up to edge t+1, and never
        later.
    * - flush against drains
      - The draining block is committed and never flushed, so its drain goes on
@@ -864,8 +918,12 @@ outcome.
        draining into that way writes L2 only. The filled line is read from L2
        and holds every earlier write. At most one miss per set is outstanding.
    * - drain or load to a line with its fill outstanding
-     - The drain and the load wait for the fill. The drain then writes the
-       filled line and L2.
+     - The drain and the load wait for the fill. The drain checks at its tag
+       lookup, so a miss sent as the drain starts also holds it. The drain
+       then writes the filled line and L2.
+   * - miss against a store being drained to its line
+     - The read is not sent until the drain has sent the store, and it then
+       waits behind the store on the L2 request channel.
    * - miss against a committed store to its line
      - The read waits behind the store on the L2 request channel, so the fill
        holds the store's bytes.
@@ -874,7 +932,7 @@ outcome.
    * - predictor clear against training in one cycle
      - The clear wins, so the bit is left clear.
    * - counter clear against a counted event in one cycle
-     - The clear wins, so the counter reads 0.
+     - The clear wins, so the counter reads 0, as in `Registers`_.
    * - AXI read and write of one register in one cycle
      - The read returns the value before the write.
    * - ``CTRL`` write against loads in flight
@@ -884,9 +942,12 @@ outcome.
        0 from the counters and ``STATUS`` while the reset holds.
    * - AXI reset in mid-traffic
      - As in `AXI reset alone`_. No core transfer is affected.
+   * - both resets asserted together
+     - Allowed only while L2 has no read outstanding, as in `Power-on`_.
    * - first transfer after a reset
      - Accepted in the first cycle in which its ready is high, and processed
-       like any other.
+       like any other. No block is in flight after a core reset, so an
+       operation accepted in that cycle is dropped.
 
 Protocol errors
 ===============
@@ -898,11 +959,7 @@ is undefined until the next core reset.
   accepted, outside a reset.
 * An operation has a zero mask, repeats an LSID of its block, or is a store
   whose LSID is not set in the store mask or a load whose LSID is.
-* A dispatch names a slot other than the tail or a slot still in flight, for
-  example with eight blocks in flight.
-* A commit names a block other than the head, comes before its stores-arrived
-  event or before all of its loads have been answered, or is repeated.
-* A flush names a committed block.
+* A commit is accepted before every load of its block has been answered.
 * A fill beat carries an id of the current epoch with no read outstanding, a
   line has other than eight beats, or ``l2_fill_last`` is on another beat.
 * L2 serves its request channel out of order.
@@ -915,14 +972,23 @@ has been accepted. After a flush it dispatches the flushed slot again only
 once every operation of the flushed block that it was holding on a request
 port has been accepted, to avoid an old operation joining the slot's next
 block. It takes every response and event in the cycle they appear and commits
-a block only after every load of the block has been answered.
+a block only after every load of the block has been answered. It discards the
+responses and events of a flushed block that it samples up to edge t+2 after
+the flush was accepted at edge t.
+
+With ``CTRL.PRED_EN`` at 0 the design does not ensure forward progress for a
+block whose own late store violates one of its loads, because the violation
+repeats on every new dispatch. After such a block has been flushed for a
+violation, the array must, on a later dispatch of it, offer every store of the
+block before any of its loads, so that the block can commit.
 
 L2 serves its request channel in order and answers every read with eight beats.
 After a core reset ends, the next core reset may begin only after L2 has
 returned every fill of the reads issued before the previous reset ended, so
-that an epoch bit is enough to tell old fills from new. No agent other than
-this design writes the lines the array uses between two core resets, because
-the bank is not kept coherent.
+that an epoch bit is enough to tell old fills from new. Both resets are
+asserted together only while L2 has no read outstanding, as set out in
+`Power-on`_. No agent other than this design writes the lines the array uses
+between two core resets, because the bank is not kept coherent.
 
 The clock source supplies ``axi_clk`` as ``clk`` divided by 2 with rising edges
 aligned and at most 10 ps of skew between the two pins. Each reset source

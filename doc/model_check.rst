@@ -274,8 +274,8 @@ between slice and spine.
    * - late store and overflow
      - B0: store A 10, store A 11, load A 11. B1: load A 01.
 
-Checks
-------
+Checks of the pipeline model
+----------------------------
 
 - Data, order and the final L2 image as in the message model.
 - A load predicted dependent is never violated.
@@ -312,8 +312,8 @@ The plan leaves these open, and the model takes them as follows.
   bit follows hits and fills. A load that misses while the miss register is
   busy waits and replays after the fill.
 
-Left out
---------
+Left out of the pipeline model
+------------------------------
 
 A fill is one beat, because a line is one doubleword here. There is one set,
 one miss register and one slice, and the tracker covers only this slice's
@@ -322,8 +322,8 @@ there, and the predictor is never cleared. Credits, the spine's queues and the
 response path beyond E5 are not modelled, and a response counts as received at
 E5.
 
-Findings
---------
+Findings of the pipeline model
+------------------------------
 
 **A drain overtook a miss to its own line.** This is the partial store and
 victim program. B0's store (byte 0 of A) arrives. B1's load of B misses, and

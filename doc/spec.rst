@@ -16,8 +16,8 @@ Processor, and section 3.3.2, Dependence Prediction in the DT). Selective
 re-execution is not implemented. A violation is reported, and the compute
 array flushes the block.
 
-The ports and registers, and what is seen at them, are specified in the
-interface document. The design is implemented in ASAP7 at 0.9 GHz.
+The ports and registers, and what is seen at them, are specified in
+*Estella-LSQ interface*. The design is implemented in ASAP7 at 0.9 GHz.
 
 Levels
 ======
@@ -39,18 +39,18 @@ and the spine is the top level's own logic.
      - ``lsq_top``
      - ``signoff/lsq_top.toml``
      - ``lsq_spine``, ``u_slice0`` to ``u_slice3``
-     - 14,000 of its own
+     - about 23,500 of its own after synthesis
      - 28 in the slices
    * - slice
      - ``lsq_slice``
      - ``signoff/lsq_slice.toml``
      - queue, age matrix, comparators, predictor, bank
-     - 24,000
+     - 23,806 after synthesis, about 26,700 to 27,600 placed
      - 7
 
-The cell counts are as placed. Each level's limits stand in
-``signoff/NAME.limits.toml``. Slice k owns every line whose address bits [7:6]
-equal k.
+The cell counts replace the plan's and are derived in `Sizes and margins`_.
+Each level's limits stand in ``signoff/NAME.limits.toml``. Slice k owns every
+line whose address bits [7:6] equal k.
 
 .. list-table:: Parameters in ``lsq_pkg``
    :header-rows: 1
@@ -74,22 +74,38 @@ equal k.
    * - ``BLOCK_OPS``
      - 32
      - operations of one block at most
+   * - ``REQUEST_CREDITS``
+     - 6
+     - request buffer entries of one slice
+   * - ``RESPONSE_CREDITS``
+     - 8
+     - spine response buffer entries for one slice
+   * - ``DRAIN_CREDITS``
+     - 4
+     - spine drain queue entries for one slice
+   * - ``MISS_CREDITS``
+     - 2
+     - spine miss queue entries for one slice
+   * - ``FLUSH_CLEAN``
+     - 8
+     - cycles of ``blk_ready`` low after a flush
 
-``LSQ_ENTRIES`` is set after the first synthesis, as described in `Sizes and
-margins`_.
+``LSQ_ENTRIES`` stays at 32 after the first synthesis, for the reason given in
+`Queue entries`_.
 
 Data flow
 =========
 
-An operation accepted on a request port enters that port's ingress queue and
-is tagged with its slot's generation bit. The request crossbar sends it to the
-slice that owns its line, where it is registered into the slice's request
-buffer and then passes the arrival stage. There its token is compared with
-every valid entry, its doubleword and mask are matched against every entry,
-and it is written into the queue. A load predicted independent reads the bank
-and the store data macro at once, merges the bytes of the youngest older
-overlapping store over the bank's data, and sends its response to the spine,
-where the response crossbar returns it to its port. A store writes its data
+An operation accepted on a request port enters that port's ingress queue. The
+request crossbar tags it with its slot's generation bit and sends it to the
+slice that owns its line, where it is registered, reads the dependence
+predictor with its hash, and waits in the request buffer for the arrival
+stage. There its token is compared with every valid entry, its doubleword and
+mask are matched against every entry, and it is written into the queue. A load
+predicted independent reads the bank and the store data macro at once, merges
+the bytes of the youngest older overlapping store over the bank's data, and
+sends its response to the spine, where the response crossbar returns it to its
+port. A store writes its data
 into the store data macro and reports its arrival to the spine.
 
 The spine's store tracker counts arrived stores against each block's store
@@ -112,38 +128,117 @@ Spine
      - function
    * - ingress queues
      - ``lsq_ingress``
-     - One per port, 4 entries, registered at the pins. Operations of a slot
-       not in flight are dropped on acceptance, and the rest are tagged with
-       their slot's generation bit.
+     - One per port, 4 entries written from the pins into the lowest free
+       entry, with the age order of the entries kept. Operations of a slot
+       not in flight are dropped on acceptance, and an entry leaves as soon
+       as its slot leaves flight.
    * - request crossbar
      - ``lsq_request_xbar``
-     - Each cycle matches ports to slices by credit. A port offers its oldest
-       entry for each slice, so a blocked slice does not hold the others, and
-       operations of one port to one slice keep their order.
+     - Each cycle matches ports to slices by credit, round robin over the
+       ports for each slice. A port offers its oldest entry for each slice,
+       so a blocked slice does not hold the others, and operations of one
+       port to one slice keep their order. The slot's generation bit is
+       attached here.
    * - response crossbar
      - ``lsq_response_xbar``
-     - Gathers slice responses into the four port output registers, with a
-       6-entry buffer per slice returned by credits.
+     - An in-order buffer of 8 entries for each slice, returned by credits,
+       and the four port output registers, each served round robin over the
+       slices.
    * - store tracker
      - ``lsq_store_tracker``
-     - Holds each slot's store mask and arrived mask and broadcasts the token
-       of the oldest store not yet arrived, with the slots its search covered.
+     - Holds each slot's store mask and arrived mask and searches in one
+       cycle for the oldest store not yet arrived, which it broadcasts with
+       the slots that its search covered.
    * - commit sequencer
      - ``lsq_commit_seq``
-     - Slot states and generation bits, head and tail, dispatch, commit and
-       flush, and the block events.
+     - Registers the block commands, and holds slot states, generation bits,
+       head and tail and the block events.
    * - L2 arbiter
      - ``lsq_l2_arbiter``
      - Merges misses and committed stores onto the L2 request channel, stores
        in global token order, holds a miss behind a waiting store to its line,
-       and routes fill beats by id.
+       keeps the epoch and routes fill beats by id.
+   * - counters
+     - ``lsq_spine_counters``
+     - Event counters, and the registered ``CTRL`` and ``CMD`` signals toward
+       the slices.
    * - AXI4-Lite registers
      - ``lsq_axi_regs``
      - Control and command registers, and the read path of status and
        counters.
+   * - pickers
+     - ``lsq_spine_pick``
+     - Selects the first request at or after a given position, for round
+       robin and for the oldest slot from the head.
    * - wrappers
      - ``lsq_sync``, ``lsq_clock_gate``
      - Synchronizers and clock gates.
+
+The generation bit is attached in the crossbar rather than stored with each
+ingress entry. The two are equivalent, because an entry lives only while its
+slot stays in flight. ``req{p}_ready`` is a register and can rise in the cycle
+in which an entry frees.
+
+Commands and events
+-------------------
+
+The commit sequencer registers every block command at the pins and acts on it
+one edge later. An operation is therefore in flight when its block's dispatch
+was accepted at an earlier edge. The sequencer ignores a command that breaks
+the rules of the interface:
+
+* a commit that does not name the head, comes before the head's stores-arrived
+  event or repeats an accepted commit
+* a dispatch that does not name the tail or names a slot in flight
+* a flush that names a slot not in flight or the head while it commits
+
+Every accepted flush, ignored or not, counts in ``FLUSHES`` and holds
+``blk_ready`` low for ``FLUSH_CLEAN`` cycles.
+
+At most one event is sent a cycle. A violation or overflow goes first, then the
+committed event, then stores-arrived events, oldest slot first. The reports of
+the four slices are registered, and when several name blocks in one cycle only
+the oldest named block is kept, because its flush removes the others. The
+event register re-checks its slot in every cycle and drops an event whose
+block has left flight. Each slot is named by at most one violation or overflow
+per dispatch, so the violation and overflow counters hold no repeats.
+
+The stores-arrived path through the tracker is one register longer than the
+violation path, and violations have priority. A violation report that reaches
+the spine up to one cycle after the arrival report of its store is therefore
+still sent ahead of the block's stores-arrived event.
+
+The committed event is raised in the cycle in which the last slice's
+registered ``drain_done`` arrives, provided L2 has accepted the block's last
+store. A block without stores gets it within 8 cycles of its commit.
+
+L2 arbiter
+----------
+
+When misses and stores both wait and neither is held, the arbiter alternates
+between them, and it serves the slices' misses round robin. The first store
+LSID of a committing block is searched one cycle after the commit, to keep the
+store mask lookup and the search in separate cycles. A drain queue entry that
+does not belong to the committing block is dropped and its credit returned. A
+miss is held only by the stores to its line that were already in its slice's
+drain queue when the miss arrived.
+
+``l2_req_ready`` drives the load enable of the request output register
+directly, which is a path from the pin to a register. Fill beats pass a
+register at the pins and then a register for each slice, and the epoch is
+checked at the second.
+
+Counters and registers
+----------------------
+
+The counters live in the core domain and count registered event pulses. A
+``CMD`` write is a pulse of one ``axi_clk`` cycle, and the core takes its
+first ``clk`` cycle. The write handshake leaves at least one idle cycle
+between two writes, so each command acts once. A counter clear written at
+``axi_clk`` edge A clears the counters at the next ``clk`` edge, together
+with every event driven at ``clk`` edge A or earlier. Each slice pulses
+``stat_hit`` with every response whose last bank lookup hit and ``stat_miss``
+with every miss it sends. ``STATUS[15:8]`` is the mask of slots in flight.
 
 Slice
 =====
@@ -157,15 +252,22 @@ Slice
      - function
    * - input
      - ``lsq_slice_input``
-     - Registers every spine signal and holds the 6-entry request buffer
-       returned by credits.
+     - Registers every spine signal and the core reset, looks up the
+       predictor for each registered request, and holds the request buffer
+       (a head register and 5 entries) returned by credits.
    * - queue
      - ``lsq_queue``
      - ``LSQ_ENTRIES`` entries with token, generation, doubleword address,
-       mask, hash and state, and the arrival stage.
+       mask, hash and state, the arrival stage and the replay register.
    * - age matrix
      - ``lsq_age_matrix``
-     - One row per entry, written from the token compare at allocation.
+     - The upper triangle of the entries' age order, written from the token
+       compare at allocation.
+   * - age selects
+     - ``lsq_slice_age_select``
+     - The youngest older overlapping store, the oldest younger issued load,
+       and the oldest entry to replay or drain, each found through the age
+       matrix.
    * - predictor
      - ``lsq_dep_predictor``
      - 1,024 one-bit entries indexed by the hash, set by a violation in this
@@ -186,10 +288,19 @@ Slice
      - Drains a committed block's stores in token order to the bank and the
        spine.
 
-The age matrix is written once per entry. The relative order of two tokens in
-flight does not change when the head moves, so a row stays correct until its
-entry is freed. The predictor follows the 1,024-entry one-bit predictor of the
-TRIPS data tile, but is cleared on a cycle count rather than a block count.
+The slice registers the core reset once more, so it leaves reset one cycle
+after the spine. The age matrix holds the upper triangle only (496 bits at 32
+entries), without reset, and an entry's bits are written at its allocation.
+The relative order of two tokens in flight does not change when the head
+moves, so the bits stay correct until the entry is freed. Slot order is taken
+from the registered ``head_slot``. The predictor follows the 1,024-entry
+one-bit predictor of the TRIPS data tile, but is cleared on a cycle count
+rather than a block count.
+
+The request buffer holds the 6 requests of the request credits in a head
+register and five entries behind it. ``req_credit`` is a registered pulse,
+sent when an operation leaves the buffer for the arrival stage or is dropped
+there.
 
 Spine to slice
 ==============
@@ -294,7 +405,7 @@ credit pulse increments, and it sends only while the counter is above zero.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 14 52
+   :widths: 16 12 12 60
 
    * - channel
      - sender
@@ -303,37 +414,64 @@ credit pulse increments, and it sends only while the counter is above zero.
    * - request
      - spine
      - 6
-     - an operation leaves the slice's request buffer, or is dropped there
+     - an operation leaves the slice's request buffer, or is dropped there as
+       stale
    * - response
      - slice
-     - 6
-     - a response leaves the spine's buffer for this slice, or is dropped
+     - 8
+     - a response leaves the spine's buffer for this slice, or is dropped there
+       as stale
    * - drain
      - slice
      - 4
-     - a store leaves the spine's drain queue for this slice
+     - a store leaves the spine's drain queue for this slice, to L2 or dropped
    * - miss
      - slice
      - 2
      - a miss leaves the spine's miss queue for this slice
 
+The request loop is 5 cycles. It runs through the slice's credit register, the
+crossbar's credit input and counter registers, the request register toward the
+slice and the slice's input register. The response loop is 7 cycles. The slice
+reserves a response credit when a load first passes the arrival stage and
+holds it from E3 to E5, and the credit then returns through the spine's buffer
+and the credit registers. A load that waits gives its credit back a cycle
+after its pass, and a pass abandoned at E5 gives it back there. Replays are not
+picked while no response credit is free.
+
 Generations and flush
 ---------------------
 
 Each slot has a generation bit that toggles at dispatch. ``slot_active`` and
-``slot_gen`` carry the commit sequencer's current state of every slot to the
-slices in every cycle. Every operation, entry, response, arrival report,
-violation report and drain carries ``{slot, generation}``, and one whose slot
-is not active or whose generation differs is dropped. This is the flush. The
-spine applies the same test to every report it receives and to its own
-queues, so nothing of a flushed block reaches a port from the second edge
-after the flush.
+``slot_gen`` carry the commit sequencer's state of every slot to the slices in
+every cycle. Every operation, entry, response, arrival report, violation report
+and drain carries ``{slot, generation}``, and one whose slot is not active or
+whose generation differs is dropped. This is the flush. The spine applies the
+same test to every report it receives and to its own queues, so nothing of a
+flushed block reaches a port from the second edge after the flush.
 
-The generation is a single bit, so no item may survive two dispatches of its
-slot. ``blk_ready`` stays low for 8 cycles after a flush (``FLUSH_CLEAN``),
-which covers the path from the commit sequencer through the spine and slice
-registers to the purge of the request buffer, the queue and the response
-buffers.
+Every buffer that can hold an item of a slot drops it, or marks it stale, in
+any cycle in which the slot is inactive. These are the ingress entries, the
+slice's request buffer, queue entries and replay register, the spine's
+response buffers and its event register. The stale bit is sticky, so a later
+dispatch that restores the generation bit cannot revive the item. A stale
+request or response is dropped when it reaches the head of its buffer, and its
+credit is returned. No item therefore lives through a dispatch of its slot,
+and a one-bit generation suffices, because it only has to tell apart the items
+in the fixed pipeline stages between those buffers.
+
+``blk_ready`` stays low for ``FLUSH_CLEAN`` (8) cycles after a flush, which
+covers the longest path from the commit sequencer to any of these buffers. A flush accepted at edge t reaches the spine's
+slot state at edge t+1 and the slices' registered copy at edge t+2. The
+earliest dispatch of the same slot is accepted at edge t+9 and reaches them at
+edges t+10 and t+11. Every buffer and every stage between them therefore sees
+the slot inactive for at least 9 cycles before it can be active again.
+
+The slot state reaches a slice two edges after a dispatch, and the first
+operation of the block reaches its arrival stage four cycles after the
+dispatch at the earliest. The slot is therefore active in the slice before
+the first operation arrives, and the head slot is current before an operation
+of a block that reuses a freed slot.
 
 Tracker broadcast
 -----------------
@@ -342,26 +480,32 @@ A store counts as arrived only when its slice reports it on ``arr_valid``,
 after it has been written into the queue and checked, never when it passes the
 ingress. The tracker searches the slots in flight for the oldest store whose
 mask bit is set and whose arrived bit is not, and broadcasts
-``oldest_valid``, ``oldest_token`` and ``covered``, the set of slots that the
-search included. ``oldest_valid`` 0 means that no covered slot has a store
-unarrived. The search may take two cycles.
+``oldest_valid``, ``oldest_token`` and ``covered``, the set of slots in flight
+in the state that it searched. ``oldest_valid`` 0 means that no covered slot
+has a store unarrived. The search takes one cycle, and an arrival report
+registered by the spine at edge e shows in the broadcast at the slice's input
+register at edge e+3.
 
 A late broadcast is conservative for arrivals, which only shrink the set, but
-not for a slot dispatched during the search. A waiting load of an uncovered
-slot is therefore treated as having an older store unarrived. When a load's
-slot is covered, every older slot is covered too, because older slots were
-dispatched before it. A waiting load proceeds when its slot is covered and
-either ``oldest_valid`` is 0 or ``oldest_token`` is younger than the load.
+not for a slot dispatched after the state that it searched. A waiting load of
+an uncovered slot is therefore treated as having an older store unarrived.
+When a load's slot is covered, every older slot is covered too, because older
+slots were dispatched before it. A waiting load proceeds when its slot is
+covered and either ``oldest_valid`` is 0 or ``oldest_token`` is younger than
+the load.
 
-Arrival reports and events
---------------------------
+Reports
+-------
 
-A store's violation report, when it has one, is sent in the same cycle as its
-arrival report or earlier, and the commit sequencer queues a violation ahead of
-a stores-arrived event of the same cycle. The stores-arrived event of a block
-is therefore sent after every violation that its stores raised. The commit
-sequencer queues events and sends at most one a cycle, dropping queued events
-of a flushed block.
+Every report channel from a slice to the spine (arrival, violation, overflow,
+drain and miss) has the same latency, a register in the slice and one in the
+spine, so the spine sees a slice's reports in the order in which they were
+made. A store's arrival report and its violation report, when it has one,
+leave the slice in the same cycle. The arbiter's same-line check then
+covers every store in the drain queues, and no store to a line can follow a
+miss to it, because the slice holds a drain to a line with a fill outstanding.
+An overflow report carries ``{slot, 0}`` as its token, hash 0 and the slot's
+current generation.
 
 Commit and drain
 ----------------
@@ -377,14 +521,23 @@ presents it. The committed event is sent, and the slot freed, after L2 has
 accepted the block's last store and all four slices have pulsed
 ``drain_done``.
 
+A drain takes about 6 cycles a store. Its fields stay on the output registers
+until the next store is read, and the bytes of ``drain_data`` outside the mask
+carry bank data, which L2 ignores.
+
 Misses and fills
 ----------------
 
 A slice sends a miss on ``miss_valid`` with the line address and the index of
 its miss register. The spine forms ``l2_req_id`` from the epoch, the slice
-number and ``miss_id``. It routes each fill beat of the current epoch to the
-slice in the id, with ``fill_miss`` naming the register, and drops beats of
+number and ``miss_id``, and a write's id from the epoch, the number of the
+slice that drained it and 0. It routes each fill beat of the current epoch to
+the slice in the id, with ``fill_miss`` naming the register, and drops beats of
 the other epoch.
+
+The epoch bit toggles at the first edge after the core reset synchronizer
+releases. It is cleared only while both synchronized resets are low, which
+needs ``axi_rst_n`` in the core domain through a third ``lsq_sync``.
 
 Ordering rules
 ==============
@@ -394,11 +547,17 @@ Arrival stage
 
 The arrival stage completes in one cycle for every arriving or replayed
 operation. It compares the token with every valid entry and writes the new
-age-matrix row, matches the doubleword and mask against every entry, selects
+age-matrix bits, matches the doubleword and mask against every entry, selects
 the youngest older overlapping store for a load, and for a store selects the
-oldest younger issued load that overlaps it. The entry is written at the end
-of the same cycle, so the next operation sees it. One operation passes the
-stage per cycle, and replays take precedence over new arrivals.
+oldest younger issued load that overlaps it. The entry, and a store's row of
+the store data macro, are written at the end of the same cycle, so the next
+operation sees them.
+
+One operation passes the stage per cycle. A load's next pass goes first, then
+the oldest entry ready to replay, then a new operation from the request
+buffer. Replay picks wait while the drain uses the shared entry read port. A
+load stalls in the stage while a fill beat or a drain uses the bank, and a new
+operation stalls while the queue is full.
 
 Forwarding and replay
 ---------------------
@@ -410,74 +569,105 @@ and each pass takes the youngest older store that overlaps the bytes still
 missing. A load never waits for a drain. A load served by the bank alone or by
 one store meets the latency of `Pipeline and latency`_.
 
+One register in each slice holds the bytes that a load has gathered over its
+passes. A second load that needs a further pass while the register is held
+starts again from its first pass. The register is dropped in any cycle in
+which its slot is inactive or its generation differs.
+
 Predictor and dependent loads
 -----------------------------
 
-The predictor is read with the hash in the arrival stage. A load predicted
-dependent is held in its entry until the tracker broadcast shows no older
-store unarrived, and is then replayed through the arrival stage. With
-``cfg_pred_en`` low every load is predicted independent. A clear by command,
-or by the 65,536-cycle count when ``cfg_pred_auto`` is high, takes every bit
-to 0 in one cycle and wins over a violation's training in the same cycle.
+The predictor is read with the hash when the request is registered into the
+slice, and the bit travels with the request while it waits in the request
+buffer. Replays do not read it again. A load predicted dependent is held in
+its entry until the tracker broadcast shows no older store unarrived, and is
+then replayed through the arrival stage. With ``cfg_pred_en`` low every load
+is predicted independent, and violations still train the predictor from the
+registered report.
+
+A clear takes every bit to 0 in one cycle and wins over a violation's training
+in the same cycle. A clear by command lands one edge after the command reaches
+the slice. With ``cfg_pred_auto`` high the predictor is also cleared every
+65,536 cycles, counted from the slice's own reset.
 
 Violations
 ----------
 
-A store writes its data into the store data macro on arrival and reports its
-arrival. A store that finds an issued younger overlapping load reports a
-violation for the oldest such load, with its token and hash, and sets the
-predictor bit at that load's hash. A load has issued from its first pass
-through the arrival stage while predicted independent, or from its first pass
-after waiting, until its block commits or is flushed. A violation is reported
-even when the load took the bytes from a store younger than the arriving one.
-The flush is unnecessary then but safe, and it trains the predictor.
+A store that finds an issued younger overlapping load reports a violation for
+the oldest such load, with its token and hash, and sets the predictor bit at
+that load's hash. A load has issued from its first pass through the arrival
+stage while predicted independent, or from its first pass after waiting, until
+its block commits or is flushed. It counts as issued while it waits for a
+fill, and it searches the queue again when it replays after the fill. A
+violation is reported even when the load took the bytes from a store younger
+than the arriving one. The flush is unnecessary then but safe, and it trains
+the predictor.
 
 Overflow
 --------
 
 Any arrival at a full queue reports overflow for the youngest block among the
-residents and the arrival, including the arrival's own block. Operations of
-the named block are dropped in that slice from then on until the flush, which
-frees their credits. A block holds at most 32 operations, so with 32 or more
-entries the oldest block always fits and an overflow never names the head.
-Entries waiting for reuse do not count as full, and the arrival waits in the
-request buffer for them.
+residents and the arrival, including the arrival's own block. A slice reports
+each named block once. It frees the named block's entries at once and drops
+its later operations, returning their credits, until the slot goes inactive.
+An arrival of the named block is dropped, and any other waits in the request
+buffer until an entry is free. A block holds at most 32 operations, so with 32
+or more entries the oldest block always fits and an overflow never names the
+head. Entries waiting for reuse do not count as full, and the arrival waits in
+the request buffer for them.
 
 Flush
 -----
 
 A flush removes the block's entries in every slice, its operations in the
-ingress queues, request buffers and pipelines, and its responses that have not
-reached a port, by the generation test of `Generations and flush`_. Fills of
-its misses complete and install their lines. The slot is dispatched again only
-after ``blk_ready`` rises.
+ingress queues, request buffers, replay registers and pipelines, and its
+responses that have not reached a port, as described in `Generations and
+flush`_. Fills of its misses complete and install their lines. The slot is
+dispatched again only after ``blk_ready`` rises.
 
 Drain and entry reuse
 ---------------------
 
-Load entries are freed at their block's commit, and store entries after their
-drain has written the bank and been sent to the spine. An entry freed by a
-drain or a flush is not allocated again until every store data read launched
-before it was freed has completed, to avoid a forwarding load reading a new
-store's data.
+Load entries are freed when the commit pulse of their block reaches the slice,
+and a committed block's loads have all been answered by then. Store entries
+are freed when the drain sends them on the drain channel, after their bank
+write. A freed entry is not allocated in the cycle after its release, so a
+store data read launched before the release completes before a new store
+writes the row, to avoid a forwarding load reading the new store's data.
+
+The bank has one port a cycle for the tags and data of both ways. A fill beat
+takes it first, then the drain, then a load. A drain spends one bank cycle on
+its lookup and, when it hits, one on its write. Where the mask is partial, the
+lookup also reads the data macro and the write merges the store's bytes into
+it.
 
 Misses
 ------
 
 The bank is write-through without write-allocate. A load that misses takes a
-free miss register when its set has no miss outstanding, clears the valid bit
-of the victim way (the LRU way) before the read is sent, and waits. A load to a
-line with a fill outstanding, or that misses in a set with a fill outstanding,
-waits, and so does a load that finds both miss registers busy. Waiting loads
-replay when a fill completes. Fill beats take the bank first and are always
-accepted. The tag and valid bit are written with the last beat.
+free miss register when its set has no miss outstanding, and the miss is sent
+in the cycle in which the register is taken. The victim is the LRU way, or the
+invalid way when only one way is valid, and its valid bit is cleared at the
+same edge, before any beat can arrive. The LRU bit follows load hits and fills,
+not drains.
 
-A drain to a line whose fill is outstanding waits for the fill. A drain whose
-way has been invalidated by a later miss writes L2 only. The L2 arbiter holds
-a miss while a store to the same line waits ahead of it, and L2 serves its
-channel in order, so a fill always holds every committed store to its line.
-When misses and stores both wait and neither is held, the arbiter alternates
-between them.
+A load that missed waits for its own fill. A load to a line with a fill
+outstanding waits for that fill, a load that misses in a set with a fill
+outstanding waits for the set's fill, and a load that finds both miss
+registers busy waits for either. Waiting loads replay when the fill completes.
+Fill beats take the bank first and are always accepted. The tag and valid bit
+are written with the last beat.
+
+A miss to a line is not sent while the drain holds a store to that line, from
+reading the store until sending it. The drain checks for an outstanding fill
+of its line at its tag lookup, including a miss sent in the cycle before, and
+waits there until the fill completes. It then writes the filled line and L2.
+After its lookup the drain watches the way it hit, and if a miss clears that
+way before the write, the store goes to L2 only. The L2 arbiter holds a miss
+behind the stores to its line already waiting in the drain queue, and L2
+serves its channel in order. A read of a line therefore never overtakes a
+committed store to it, and a fill always holds every committed store to its
+line.
 
 Pipeline and latency
 ====================
@@ -500,11 +690,11 @@ the one that accepts it:
      - matched to its slice and registered toward it
    * - E2
      - slice input
-     - registered in the slice
+     - registered in the slice, predictor read
    * - E3
      - slice arrival
-     - compare, select, predictor read and entry write, tag and data macro
-       addresses captured
+     - compare, select and entry write, tag and data macro addresses
+       captured
    * - E4
      - slice bank
      - tag compare and way select registered, store data macro address
@@ -527,20 +717,22 @@ to the farthest slice if placement needs it.
 Throughput
 ----------
 
-Each slice's arrival stage takes one operation per cycle. The request credit
-returns 4 cycles after its entry is freed at the planned stages (slice output
-register, spine input register, crossbar match, slice input register), 5 with
-a registered counter and 6 with a station as well. With 6 credits a slice
-takes one operation in every cycle in each case, while 4 credits at a 6-cycle
-loop would cap a slice at 0.67 a cycle and four slices at 2.67 before matching
-losses. The response buffer of each slice in the spine is sized the
-same way for the same loop.
+Each slice's arrival stage takes one operation per cycle. The request loop is
+5 cycles and the response loop 7, as set out in `Credits`_, so 6 request
+credits and 8 response credits let a slice take an operation and send a
+response in every cycle. The plan's 4 credits over a loop of up to 6 cycles
+would have capped a slice at 0.67 operations a cycle and four slices at 2.67
+before matching losses.
 
 With cache-hit loads spread at random over the slices on all four ports, the
 crossbar's per-slice offers sustain about 3 operations a cycle, against the
 specification's 2.4. A plain first-in, first-out ingress would be bounded by
 head-of-line blocking at 2.62. The workload run of the testbench prints
 ``FIGURE load_throughput`` and the latency run prints ``FIGURE hit_latency``.
+
+With every load missing, a slice is bound by its two miss registers and the
+fill time of L2, about one operation in 31 cycles against the testbench's L2
+model.
 
 Clocks, resets and modes
 ========================
@@ -573,10 +765,21 @@ domains need no hold buffers for tree skew.
 active low and asynchronous at the pin. Each passes a two-stage ``lsq_sync``
 in its own domain, and every flip-flop takes a synchronous reset from it or
 none, because ASAP7 has no scan flip-flop with an asynchronous reset. The spine
-registers the core reset once more before it reaches each slice. A third
-``lsq_sync`` brings ``axi_rst_n`` into the core domain, where it clears the
-epoch bit while both resets are asserted. The valid and LRU bits and the
-predictor are flip-flops, so a reset clears them in one cycle.
+registers the core reset once more before it reaches each slice, and the slice
+registers it again. A third ``lsq_sync`` brings ``axi_rst_n`` into the core
+domain, where it clears the epoch bit while both resets are asserted. The
+valid and LRU bits and the predictor are flip-flops, so a reset clears them in
+one cycle.
+
+After a reset the readies of each domain rise at the 3rd edge of its clock,
+after the two synchronizer stages and the ready register, as given in section
+Resets of *Estella-LSQ interface*. The slices leave reset later than the spine
+but before the first operation can reach them.
+
+The ingress entries, the response buffer entries, the drain and miss queue
+entries, the tracker's store masks and the L2 request output register are
+clocked through ``lsq_clock_gate`` and have no reset, because each is
+qualified by a valid bit that has one. The age matrix has no reset either.
 
 The modes are ``func`` and ``shift``. Scan is full, with muxed scan
 flip-flops, driven by ``scan_en``, ``test_mode``, ``scan_in`` and
@@ -732,46 +935,108 @@ tree balances to the clock latency in the slice's timing model.
 The paths expected to bind are the arrival stage (about 22 logic levels, which
 closes in LVT and not in RVT at SS, with little margin at 48 entries), the
 crossbar match with its 16-to-1 data multiplexer, the response crossbar into
-the port registers, and the tracker's search over 256 tokens, which is allowed
-two cycles.
+the port registers, and the tracker's search over 256 tokens in one cycle.
+``l2_req_ready`` reaches the load enable of the L2 request output register
+within its 450 ps budget.
 
 Sizes and margins
 =================
 
-.. list-table:: Cell estimates
+The plan gave the slice 24,000 placed cells and the spine 14,000 of its own.
+The first synthesis of the RTL gives the counts below. They are synthesis
+figures, and placed figures come from the layout runs. No function was cut to
+meet the plan's sizes, and no logic was added to reach them.
+
+.. list-table:: Slice cells after synthesis
    :header-rows: 1
-   :widths: 56 14 30
+   :widths: 40 36 24
 
    * - unit
-     - level
+     - module
      - cells
-   * - queue, age matrix, comparators, selects
-     - slice
-     - 10,000
+   * - queue
+     - ``lsq_queue``
+     - 10,077
+   * - age matrix
+     - ``lsq_age_matrix``
+     - 2,047
+   * - age selects
+     - ``lsq_slice_age_select``
+     - 2,049
    * - predictor
-     - slice
-     - 2,500
-   * - bank control, misses, drain
-     - slice
-     - 5,000
-   * - input, output and pipeline registers
-     - slice
-     - 4,500
-   * - wrappers and clock gates
-     - slice
-     - 2,000
-   * - ingress queues
-     - spine
-     - 3,500
-   * - request and response crossbars
-     - spine
-     - 4,000
-   * - tracker and commit sequencer
-     - spine
-     - 3,000
-   * - L2 arbiter, AXI registers, counters
-     - spine
-     - 3,500
+     - ``lsq_dep_predictor``
+     - 3,813
+   * - bank
+     - ``lsq_cache_bank``
+     - 2,226
+   * - input
+     - ``lsq_slice_input``
+     - 1,840
+   * - drain
+     - ``lsq_drain``
+     - 1,033
+   * - misses
+     - ``lsq_miss_unit``
+     - 629
+   * - clock gates
+     - ``lsq_clock_gate``
+     - 70
+   * - macros
+     - wrappers
+     - 7
+   * - slice
+     - ``lsq_slice``
+     - 23,806
+
+The slice has 23,806 cells after synthesis, 5,616 of them flip-flops. The
+queue with its age matrix and selects takes 14.2k cells against the plan's
+10,000 for that group. The predictor takes 3.8k against 2,500, because a table
+of 1,024 one-bit flip-flops needs 1,024 flip-flops, their update gates and a
+read multiplexer of about 1,400 cells. Layout adds 12 to 16%, as set out in
+`Slice area`_, which gives about 26,700 to 27,600 placed cells against the
+plan's 24,000. This is the corrected planned size of the slice.
+
+.. list-table:: Spine cells after synthesis
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - unit
+     - module
+     - cells
+   * - ingress queues, 4 of 732
+     - ``lsq_ingress``
+     - 2,928
+   * - request crossbar
+     - ``lsq_request_xbar``
+     - 5,016
+   * - response crossbar
+     - ``lsq_response_xbar``
+     - 4,957
+   * - store tracker
+     - ``lsq_store_tracker``
+     - 3,152
+   * - commit sequencer
+     - ``lsq_commit_seq``
+     - 852
+   * - L2 arbiter
+     - ``lsq_l2_arbiter``
+     - 5,395
+   * - counters
+     - ``lsq_spine_counters``
+     - 821
+   * - AXI4-Lite registers
+     - ``lsq_axi_regs``
+     - 340
+   * - spine
+     - ``lsq_spine``
+     - about 23,500
+
+The spine has about 23,500 cells of its own after synthesis against the plan's
+14,000. The 16-to-1 request payload multiplexer costs about 9 cells a bit over
+484 bits (121 bits for each of four slices), and the response buffers, drain
+queues and ingress entries add about 5,500 flip-flops. These 23,500 cells are
+the corrected planned size of the spine, and its placed count comes from the
+layout run of the top.
 
 Queue entries
 -------------
@@ -779,20 +1044,21 @@ Queue entries
 A block holds up to 32 operations, and all of them may address one line and
 so meet one slice. With fewer than 32 entries the oldest block alone could
 fill a slice, and the overflow rule would then flush the head and repeat
-forever. ``LSQ_ENTRIES`` therefore stays at 32 or more. The arrival stage
-closes with little margin at 48, which bounds it from above. It is set after
-the first synthesis to bring the placed slice nearest 24,000 cells, allowing
-for the 12 to 16% that layout adds.
+forever. ``LSQ_ENTRIES`` therefore stays at 32 or more, and the arrival stage
+closes with little margin at 48, which bounds it from above. After the first
+synthesis it stays at 32, although the placed slice comes out above 24,000
+cells, because a block of 32 stores to one slice must fit.
 
 Credit depths
 -------------
 
-Request and response credits are 6, which covers the loop derived in
-`Throughput`_ with a registered counter and a station. They rise to 8 if a
-station is added on both legs. Drain credits are 4. The L2 channel takes one
-write a cycle for all four slices together, so a slice's drain never needs
-more than the 4-cycle loop at full rate. Miss credits are 2, one per miss
-register.
+Request credits are 6 against the 5-cycle request loop, and response credits
+8 against the 7-cycle response loop, both derived in `Credits`_. Drain credits
+are 4. The L2 channel takes one write a cycle for all four slices together,
+and a slice drains a store in about 6 cycles, so 4 drain credits never hold a
+drain. Miss credits are 2, one per miss register. A station on both legs of a
+slice would lengthen the request and response loops by two cycles each, and
+both credit counts would then rise by two.
 
 Slice area
 ----------
@@ -804,7 +1070,8 @@ macro inputs and scan paths, taps, port buffers and the clock tree, about
 utilisation about 13,800 um2, or 135 by 102 um. The slice is sized from routed
 area rather than synthesized area, because layout adds those 12 to 16%, mostly
 as hold buffers on the 496 macro inputs whose fakeram views need 50 ps of
-hold.
+hold. The estimate rests on the plan's 24,000 cells, and the utilisation of
+the larger synthesized slice is read from its layout runs.
 
 Pin counts
 ----------
@@ -853,12 +1120,12 @@ Verification
 ============
 
 The self-checking top-level testbench plays the compute array, L2 and the AXI
-master from the interface document. It checks every load of a committed block
+master from *Estella-LSQ interface*. It checks every load of a committed block
 against sequential execution in token order over its own L2 image, and the L2
 write stream against global token order. Its L2 model is not reset by
 ``rst_n`` and asserts the integration rule on reset spacing. The bench and its
-reference model are written from this specification and the interface
-document by someone other than the RTL's author.
+reference model are written from this specification and the interface by
+someone other than the RTL's author.
 
 Model check
 ===========
@@ -867,8 +1134,19 @@ The ordering rules were model-checked with Murphi before the queue RTL was
 written, with one model of the messages between compute array, spine and two
 slices and one of a slice's arrival, replay and drain pipeline cycle by cycle.
 The models, what they check, what they leave out and the decisions taken while
-writing them are described in the model-check chapter of this manual. Each
-counterexample they found is a directed case of the testbench.
+writing them are described in the document *Model check*.
+
+The models found two faults in the corrected plan, and the fixes are part of
+this specification. The message model showed that a one-bit generation lets a
+buffered report or response of a flushed block match the block after the next
+two dispatches of its slot, which is fixed by dropping a slot's items wherever
+they are held while it is inactive (`Generations and flush`_). The pipeline
+model showed that a miss sent in the cycle in which a drain to its line starts
+could overtake the store, which is fixed by holding the miss and by the
+drain's check at its lookup (`Misses`_). The other rules that the models rest
+on are stated in `Reports`_, `Generations and flush`_, `Violations`_,
+`Overflow`_ and `Drain and entry reuse`_. Each counterexample is a directed
+case of the testbench.
 
 RTL freeze
 ==========
