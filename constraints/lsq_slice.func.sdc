@@ -1,0 +1,46 @@
+set slice_period 1111
+
+# clocks
+create_clock -name clk -period $slice_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the memory macros have a typical view only, so they carry twice the derate of the cells
+set typical_only [get_lib_cells {*/fakeram_256x64 */fakeram7_64x21 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# test controls
+# Held inactive in functional mode. The flow leaves them free (LSQ_FLOW set), so that the scan paths get
+# their hold repair at the functional clock. scan_en then changes only with the 10 ns shift clock, so
+# the flow gives its paths nine cycles.
+if {[info exists ::env(LSQ_FLOW)]} {
+    set_multicycle_path -setup 9 -from [get_ports scan_en]
+    set_multicycle_path -hold 8 -from [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# port loads and drivers
+# The driving cell is left out while the timing model is written, because write_timing_model would
+# count it into every arc and clock the spine late against the slices.
+set_load 4 [all_outputs]
+if {![info exists ::writing_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# spine to slice ports
+source /opt/signoff/sdc.tcl
+source constraints/lsq_slice.budget.tcl
+set slice_clock [at_mean_arrival clk]
+set slice_inputs [all_inputs -no_clocks]
+set_input_delay {*}$slice_clock -max $slice_input_delay $slice_inputs
+set_input_delay {*}$slice_clock -min 0 $slice_inputs
+set_output_delay {*}$slice_clock -max $slice_output_delay [all_outputs]
+set_output_delay {*}$slice_clock -min 0 [all_outputs]

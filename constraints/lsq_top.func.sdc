@@ -1,0 +1,80 @@
+# clocks
+# The chip's clock generator divides clk by two for the AXI domain, with rising edges aligned, so the two
+# domains are synchronous and the paths between them are timed.
+create_clock -name clk -period 1111 [get_ports clk]
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# the clk and axi_clk pins may be up to 10 ps apart, so paths between the domains carry that skew too
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -setup 45
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -setup 45
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -hold 18
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -hold 18
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the memory macros have a typical view only, so they carry twice the derate of the cells
+set typical_only [get_lib_cells {*/fakeram_256x64 */fakeram7_64x21 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# test controls
+# Held inactive in functional mode. The flow leaves them free (LSQ_FLOW set), so that the scan paths get
+# their hold repair at the functional clock. scan_en then changes only with the 10 ns shift clock, so
+# the flow gives its paths nine cycles.
+if {[info exists ::env(LSQ_FLOW)]} {
+    set_multicycle_path -setup 9 -from [get_ports scan_en]
+    set_multicycle_path -hold 8 -from [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# port loads and drivers
+set_load 4 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set axi_clock [at_mean_arrival axi_clk]
+
+# compute-array ports and block control, north edge
+set north_inputs [get_ports -filter "direction == input" {req* blk_*}]
+set north_outputs [get_ports -filter "direction == output" {req* rsp* blk_*}]
+set_input_delay {*}$core_clock -max 555 $north_inputs
+set_input_delay {*}$core_clock -min 0 $north_inputs
+set_output_delay {*}$core_clock -max 555 $north_outputs
+set_output_delay {*}$core_clock -min 0 $north_outputs
+
+# L2 request and fill, south edge
+set l2_inputs [get_ports -filter "direction == input" l2_*]
+set l2_outputs [get_ports -filter "direction == output" l2_*]
+set_input_delay {*}$core_clock -max 450 $l2_inputs
+set_input_delay {*}$core_clock -min 0 $l2_inputs
+set_output_delay {*}$core_clock -max 450 $l2_outputs
+set_output_delay {*}$core_clock -min 0 $l2_outputs
+
+# AXI4-Lite slave, south edge
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$axi_clock -max 890 $axi_inputs
+set_input_delay {*}$axi_clock -min 0 $axi_inputs
+set_output_delay {*}$axi_clock -max 890 $axi_outputs
+set_output_delay {*}$axi_clock -min 0 $axi_outputs
+
+# scan and test, south edge
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core_clock -max 555 $test_inputs
+set_input_delay {*}$core_clock -min 0 $test_inputs
+set_output_delay {*}$core_clock -max 555 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+
+# asynchronous resets
+# Both resets are asynchronous at the pin and enter a two-stage synchronizer in each domain that reads
+# them, so their hold checks are cut. Their setup side stays bounded to one core cycle from the pin.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,0 +1,101 @@
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Replaces every DFFHQN flop by the SDFH flop of the same size and threshold, with its scan enable on the
+# named port. Both have only an inverted output, so the function is kept. Flops whose names match a
+# pattern in skip stay as they are.
+proc swap_scan_flops {enable_port {skip {}}} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable_net [port_net $enable_port]
+    set flops {}
+    foreach inst [$block getInsts] {
+        set skipped 0
+        foreach pattern $skip {
+            if {[string match $pattern [$inst getName]]} {
+                set skipped 1
+            }
+        }
+        if {!$skipped && [regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
+            lappend flops [list $inst SDFHx${size}_ASAP7_75t_$vt]
+        }
+    }
+    foreach flop $flops {
+        lassign $flop inst scan_name
+        set name [$inst getName]
+        set nets {}
+        foreach pin {CLK D QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan_inst [odb::dbInst_create $block [$db findMaster $scan_name] $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$scan_inst findITerm $pin] connect $net
+            }
+        }
+        [$scan_inst findITerm SE] connect $enable_net
+    }
+    puts "scan: [llength $flops] flops swapped for scan flops"
+}
+
+# Stitches the given scan flops into chains first to first + count - 1, by location. The flops are cut
+# into bands of equal count from the south, one band a chain. Each chain runs west along the lower half
+# of its band and back east along the upper half, so it starts and ends near the east edge.
+proc stitch_scan_chains {flop_names first count} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach name $flop_names {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x $y]
+    }
+    set flops [lsort -integer -index 2 $flops]
+    set total [llength $flops]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set band [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+        set half [expr {[llength $band] / 2}]
+        set west [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+        set east [lsort -integer -index 1 [lrange $band $half end]]
+        set port [expr {$first + $chain}]
+        set previous [port_net "scan_in\[$port\]"]
+        foreach flop [concat $west $east] {
+            set inst [lindex $flop 0]
+            [$inst findITerm SI] connect $previous
+            set previous [output_net $inst QN]
+        }
+        set out [$block findBTerm "scan_out\[$port\]"]
+        set tied [$out getNet]
+        $out disconnect
+        $out connect $previous
+        if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+            set driver [[lindex [$tied getITerms] 0] getInst]
+            if {[string match TIE* [[$driver getMaster] getName]]} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $tied
+            }
+        }
+        puts "scan: chain $port holds [llength $band] flops"
+    }
+}

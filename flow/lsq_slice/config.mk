@@ -1,0 +1,56 @@
+export DESIGN_NAME = lsq_slice
+export DESIGN_NICKNAME = lsq_slice
+export PLATFORM = asap7
+
+# synthesis
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/lsq_slice.func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# memories
+export MACRO_NAMES = fakeram_256x64 fakeram7_64x21 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = flow/lsq_slice/setup.tcl
+
+# floorplan
+# The outline is 150.012 by 110.616 um. The height is 24 nm above a multiple of 192 nm, so that the M4 and
+# M6 pins stay on track in the mirrored copies.
+export DIE_AREA = 0 0 150.012 110.616
+export CORE_AREA = 0 0 148.932 110.430
+export FOOTPRINT_TCL = flow/lsq_slice/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/lsq_slice/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = flow/lsq_slice/pdn.tcl
+export POST_FLOORPLAN_TCL = flow/lsq_slice/scan_swap.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/lsq_slice/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/place_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/lsq_slice/clock.tcl
+export POST_CTS_TCL = flow/common/post_cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,10 @@
+source flow/common/scan.tcl
+
+# eight chains over every scan flop of the slice
+set scan_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend scan_flops [$inst getName]
+    }
+}
+stitch_scan_chains $scan_flops 0 8

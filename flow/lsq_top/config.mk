@@ -1,0 +1,58 @@
+export DESIGN_NAME = lsq_top
+export DESIGN_NICKNAME = lsq_top
+export PLATFORM = asap7
+
+# synthesis
+# The slice is a hardened macro here, read from its LEF and its timing model of each corner. Its RTL is
+# left out, so that the front end takes the model's ports alone.
+export VERILOG_FILES = $(filter-out rtl/lsq_slice.sv,$(RTL_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/lsq_top.func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# slice and memories
+export MEMORY_LIBS = $(foreach m,fakeram_256x64 fakeram7_64x21 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/lsq_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/lsq_slice_slow.lib $(MEMORY_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/lsq_slice_slow.lib $(MEMORY_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/lsq_slice_fast.lib $(MEMORY_LIBS)
+export LAYER_PARASITICS_FILE = flow/lsq_top/setup.tcl
+
+# floorplan
+# Two slices of 150.012 by 110.616 um on each side of the 70.04 um spine, and the north and south pairs
+# 7.85 um apart. The core is the die, so that the slices lie inside it.
+export DIE_AREA = 0 0 370.062 229.230
+export CORE_AREA = 0 0 370.062 229.230
+export FOOTPRINT_TCL = flow/lsq_top/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/lsq_top/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = flow/lsq_top/pdn.tcl
+export POST_FLOORPLAN_TCL = flow/lsq_top/scan_swap.tcl
+
+# placement
+# Global placement diverged in the spine with timing-driven and with routability-driven weights (the
+# wire length grew tenfold once the spine's estimated congestion inflated its cells), so the top is
+# placed for wire length alone. Timing is repaired once the cells are legal, and congestion is judged
+# at global route.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export MAX_PLACE_STEP_COEF = 1.02
+export POST_GLOBAL_PLACE_TCL = flow/lsq_top/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/place_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/common/post_cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

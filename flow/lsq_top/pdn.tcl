@@ -1,0 +1,24 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# spine grid
+# Rails on M1 and M2 joined straight to the M7 straps, and the M8 and M9 mesh that the bumps feed. M3 to
+# M6 carry no supply straps, so that the spine keeps them for the signals that pass the monitor keep-out.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+# pdngen's default via arrays break the V6 and V8 spacing rules, hence the cut pitches
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# slices
+# Each slice's M6 straps are its supply pins. The M7 straps of the top grid drop onto them.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells lsq_slice -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
