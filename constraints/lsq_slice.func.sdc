@@ -17,13 +17,15 @@ set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
 # test controls
-# Held inactive in functional mode. The flow leaves them free (LSQ_FLOW set), so that the scan paths get
-# their hold repair at the functional clock. scan_en then changes only with the 10 ns shift clock, so
-# the flow gives its paths nine cycles.
+# The flow leaves scan_en and test_mode free (LSQ_FLOW set), so that the scan paths get their hold
+# repair at the functional clock.
 if {[info exists ::env(LSQ_FLOW)]} {
-    set_multicycle_path -setup 9 -from [get_ports scan_en]
-    set_multicycle_path -hold 8 -from [get_ports scan_en]
+    # scan_en changes only with the 10 ns shift clock, so its paths get nine functional cycles
+    set_multicycle_path -setup -end 9 -from [get_ports scan_en]
+    # and the hold check stays on the launch edge, counted in the capture clock for the AXI domain
+    set_multicycle_path -hold -end 8 -from [get_ports scan_en]
 } else {
+    # both are held inactive in functional mode
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 

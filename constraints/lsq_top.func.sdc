@@ -24,13 +24,15 @@ set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
 # test controls
-# Held inactive in functional mode. The flow leaves them free (LSQ_FLOW set), so that the scan paths get
-# their hold repair at the functional clock. scan_en then changes only with the 10 ns shift clock, so
-# the flow gives its paths nine cycles.
+# The flow leaves scan_en and test_mode free (LSQ_FLOW set), so that the scan paths get their hold
+# repair at the functional clock.
 if {[info exists ::env(LSQ_FLOW)]} {
-    set_multicycle_path -setup 9 -from [get_ports scan_en]
-    set_multicycle_path -hold 8 -from [get_ports scan_en]
+    # scan_en changes only with the 10 ns shift clock, so its paths get nine functional cycles
+    set_multicycle_path -setup -end 9 -from [get_ports scan_en]
+    # and the hold check stays on the launch edge, counted in the capture clock for the AXI domain
+    set_multicycle_path -hold -end 8 -from [get_ports scan_en]
 } else {
+    # both are held inactive in functional mode
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
@@ -77,4 +79,5 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 # Both resets are asynchronous at the pin and enter a two-stage synchronizer in each domain that reads
 # them, so their hold checks are cut. Their setup side stays bounded to one core cycle from the pin.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+# a synchronizer's first stage takes the edge at any time, so no hold check applies from the pins
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

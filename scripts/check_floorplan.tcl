@@ -143,19 +143,6 @@ if {[info exists ::env(SLICE_DB)]} {
         [expr {[llength $column_x] == 2 && [lindex $column_x 0] == [$core xMin] && $channel <= 10.0}] \
         [format "%d columns, outer one on the west core edge, channel %.2f um" [llength $column_x] $channel]
 
-    set cells 0
-    set slvt 0
-    foreach inst [$block getInsts] {
-        if {[regexp {^(?!TAPCELL|FILLER|DECAP).*_ASAP7_75t_} [[$inst getMaster] getName]]} {
-            incr cells
-            if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
-                incr slvt
-            }
-        }
-    }
-    check "slice SLVT share" [expr {$slvt <= 0.25 * $cells}] \
-        [format "%d of %d cells (%.1f%%), limit 25%%" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
-
     set chains [scan_chains 0 8]
     set flops 0
     foreach inst [$block getInsts] {

@@ -18,29 +18,43 @@ foreach layer {M1 M2 M3 M4 M5} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
 }
 
-# The rows are cut at the box too, so that neither taps nor the M1 and M2 rails reach over it.
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
-        continue
-    }
-    set site [$row getSite]
-    set step [$site getWidth]
-    set name [$row getName]
-    set orientation [$row getOrient]
-    lassign [$row getOrigin] origin_x origin_y
-    set row_end [expr {$origin_x + [$row getSiteCount] * $step}]
-    odb::dbRow_destroy $row
-    set west_sites [expr {($x1 - $origin_x) / $step}]
-    if {$west_sites > 0} {
-        odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orientation HORIZONTAL $west_sites $step
-    }
-    set east_x [expr {$origin_x + (($x2 - $origin_x + $step - 1) / $step) * $step}]
-    set east_sites [expr {($row_end - $east_x) / $step}]
-    if {$east_sites > 0} {
-        odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orientation HORIZONTAL $east_sites $step
+# Removes the rows' sites inside the box, so that neither cells, taps nor the M1 and M2 rails reach over it.
+proc cut_rows_at {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+            continue
+        }
+        set site [$row getSite]
+        set step [$site getWidth]
+        set name [$row getName]
+        set orientation [$row getOrient]
+        lassign [$row getOrigin] origin_x origin_y
+        set row_end [expr {$origin_x + [$row getSiteCount] * $step}]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($x1 - $origin_x) / $step}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orientation HORIZONTAL $west_sites $step
+        }
+        set east_x [expr {$origin_x + (($x2 - $origin_x + $step - 1) / $step) * $step}]
+        set east_sites [expr {($row_end - $east_x) / $step}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orientation HORIZONTAL $east_sites $step
+        }
     }
 }
+cut_rows_at $x1 $y1 $x2 $y2
+
+# channels
+# The channels between the north and south slices carry only wires, so their rows are removed outside
+# the spine.
+set slice_width 150.012
+set channel [list [expr {round($slice_width * $dbu)}] [expr {round(110.616 * $dbu)}] \
+    [expr {[$die xMax] - round($slice_width * $dbu)}] [expr {round(118.464 * $dbu)}]]
+lassign $channel spine_west channel_south spine_east channel_north
+cut_rows_at 0 $channel_south $spine_west $channel_north
+cut_rows_at $spine_east $channel_south [$die xMax] $channel_north
 
 proc ports_matching {patterns} {
     set names {}

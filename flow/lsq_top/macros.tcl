@@ -26,9 +26,3 @@ if {$placed != 4} {
     error "expected 4 slices, found $placed"
 }
 
-# channels
-# The channels between the north and south slices carry only wires, so no cell is placed in them.
-set channel_y1 [$master getHeight]
-set channel_y2 [expr {round($north_y * $dbu)}]
-odb::dbBlockage_create $block 0 $channel_y1 [$master getWidth] $channel_y2
-odb::dbBlockage_create $block [expr {round($east_x * $dbu)}] $channel_y1 [[$block getDieArea] xMax] $channel_y2
