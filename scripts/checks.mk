@@ -1,0 +1,94 @@
+CHECKS = build/checks
+CHECKS_SLICE_RESULTS = build/flow/lsq_slice/results/asap7/lsq_slice/base
+CHECKS_TOP_RESULTS = build/flow/lsq_top/results/asap7/lsq_top/base
+CHECKS_OPENROAD = openroad -threads 1 -no_init -exit
+CHECKS_STA = sta -threads 1 -no_init -exit
+
+# database stage for the layout figures and the scan shift (3_place, 4_cts, 5_route or 6_final)
+CHECKS_STAGE ?= 3_place
+CHECKS_SLICE_DB = $(CHECKS_SLICE_RESULTS)/$(CHECKS_STAGE).odb
+CHECKS_TOP_DB = $(CHECKS_TOP_RESULTS)/$(CHECKS_STAGE).odb
+
+# flat timing, one mode and corner a session
+FLAT_MODE ?= func
+FLAT_CORNER ?= SS
+
+.PHONY: check-reset-x check-flat-timing check-flat-timing-placed checks-placed-netlists check-scan-shift check-layout \
+	check-cases-reset_x_missing_reset check-cases-flat_timing_short_period \
+	check-cases-scan_shift_broken_chain check-cases-slvt_share
+
+# four-state reset
+# Each check-cases target runs a check on a bad input from tests/cases, and passes only when the check
+# fails on it for the expected reason.
+check-reset-x:
+	mkdir -p $(CHECKS)
+	scripts/reset_x.sh
+
+check-cases-reset_x_missing_reset:
+	mkdir -p $(CHECKS)
+	scripts/reset_x.sh tests/cases/reset_x_missing_reset/bresp_reset.patch > $(CHECKS)/case_reset_x.log 2>&1; \
+		status=$$?; cat $(CHECKS)/case_reset_x.log; \
+		test $$status -eq 1 && grep -q '^FAIL reset_x: s_axi_bresp is' $(CHECKS)/case_reset_x.log
+
+# flat timing of the final netlists with their parasitics
+check-flat-timing:
+	mkdir -p $(CHECKS)
+	MODE=$(FLAT_MODE) CORNER=$(FLAT_CORNER) $(CHECKS_STA) scripts/flat_timing.tcl
+
+# Before the levels are routed, the placed databases are written out as netlists, with the placement's
+# parasitic estimate in place of extraction. They are written afresh each time, so that no check target
+# starts a flow step.
+checks-placed-netlists:
+	mkdir -p $(CHECKS)/placed
+	DB=$(CHECKS_SLICE_RESULTS)/3_place.odb VERILOG=$(CHECKS)/placed/lsq_slice.v SPEF=$(CHECKS)/placed/lsq_slice.spef \
+		$(CHECKS_OPENROAD) scripts/write_netlist.tcl
+	DB=$(CHECKS_TOP_RESULTS)/3_place.odb VERILOG=$(CHECKS)/placed/lsq_top.v SPEF=$(CHECKS)/placed/lsq_top.spef \
+		$(CHECKS_OPENROAD) scripts/write_netlist.tcl
+
+CHECKS_PLACED = SLICE_NETLIST=$(CHECKS)/placed/lsq_slice.v SLICE_SPEF=$(CHECKS)/placed/lsq_slice.spef \
+	TOP_NETLIST=$(CHECKS)/placed/lsq_top.v TOP_SPEF=$(CHECKS)/placed/lsq_top.spef
+
+check-flat-timing-placed: checks-placed-netlists
+	MODE=$(FLAT_MODE) CORNER=$(FLAT_CORNER) OUT=$(CHECKS)/flat_timing_placed_$(FLAT_MODE)_$(FLAT_CORNER).txt \
+		$(CHECKS_PLACED) $(CHECKS_STA) scripts/flat_timing.tcl
+
+# the clock period cut to 800 ps must fail setup
+check-cases-flat_timing_short_period: checks-placed-netlists
+	mkdir -p $(CHECKS)/cases
+	sed -f tests/cases/flat_timing_short_period/cut_period.sed constraints/lsq_top.func.sdc \
+		> $(CHECKS)/cases/flat_timing_short_period.sdc
+	grep -q -- '-period 800 ' $(CHECKS)/cases/flat_timing_short_period.sdc
+	SDC=$(CHECKS)/cases/flat_timing_short_period.sdc OUT=$(CHECKS)/cases/flat_timing_short_period.txt \
+		$(CHECKS_PLACED) $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS)/case_flat_timing.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|PASS|worst)' $(CHECKS)/case_flat_timing.log; \
+		test $$status -ne 0 && grep -q '^FAIL flat timing: setup slack' $(CHECKS)/case_flat_timing.log
+
+# scan shift through every chain of both levels
+check-scan-shift:
+	mkdir -p $(CHECKS)
+	SLICE_DB=$(CHECKS_SLICE_DB) scripts/scan_shift.sh slice
+	SLICE_DB=$(CHECKS_SLICE_DB) TOP_DB=$(CHECKS_TOP_DB) scripts/scan_shift.sh top
+
+check-cases-scan_shift_broken_chain:
+	mkdir -p $(CHECKS)
+	SLICE_DB=$(CHECKS_SLICE_DB) scripts/scan_shift.sh slice tests/cases/scan_shift_broken_chain/tie_scan_input.sed \
+		> $(CHECKS)/case_scan_shift.log 2>&1; \
+		status=$$?; cat $(CHECKS)/case_scan_shift.log; \
+		test $$status -eq 1 && grep -q '^FAIL scan_shift: chain' $(CHECKS)/case_scan_shift.log
+
+# layout figures of both levels
+check-layout:
+	mkdir -p $(CHECKS)
+	: > $(CHECKS)/layout_figures.txt; failed=0; \
+	for db in $(CHECKS_SLICE_DB) $(CHECKS_TOP_DB); do \
+		DB=$$db $(CHECKS_OPENROAD) scripts/layout_figures.tcl > $(CHECKS)/layout.log 2>&1 || failed=1; \
+		grep -E '^(layout|FIGURE|FAIL)' $(CHECKS)/layout.log | tee -a $(CHECKS)/layout_figures.txt; \
+	done; \
+	test $$failed -eq 0
+
+check-cases-slvt_share:
+	mkdir -p $(CHECKS)/cases
+	DB=$(CHECKS_SLICE_DB) OUT=$(CHECKS)/cases/slvt_share.odb $(CHECKS_OPENROAD) tests/cases/slvt_share/to_slvt.tcl
+	DB=$(CHECKS)/cases/slvt_share.odb $(CHECKS_OPENROAD) scripts/layout_figures.tcl > $(CHECKS)/case_slvt_share.log 2>&1; \
+		status=$$?; grep -E '^(FIGURE slvt|FAIL)' $(CHECKS)/case_slvt_share.log; \
+		test $$status -ne 0 && grep -q '^FAIL SLVT share' $(CHECKS)/case_slvt_share.log

@@ -1,0 +1,2 @@
+# ties the scan input of the first scan flop in the netlist low, which breaks its chain
+0,/\.SI([^)]*)/s//.SI(1'b0)/
