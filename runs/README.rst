@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at SS (0.63 V, 100 C) with 5%
+derates and the specification's uncertainty, with the placer's parasitic estimate before routing.
+WNS and TNS are setup, hold is the worst hold slack at FF, and overflow is the share of global-route
+tiles over capacity (the placer's estimate where no global route ran). The records beside this
+table give the tool's lines, the diagnosis and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - ``slice-trial-1``
+     - ``lsq_slice``
+     - detailed placement
+     - -57.3, then 0.0 after repair
+     - -10.8, then 0.0
+     - not timed
+     - 3.3% (estimate)
+     - not run
+     - 34,430
+     - 150.0 x 110.6 um, 48.3%
+   * - ``slice-trial-1``
+     - ``lsq_slice``
+     - clock tree
+     - -0.9 (+0.08 in the flow's last repair)
+     - -0.002
+     - +9.6 (with 5,840 hold buffers)
+     - not run
+     - not run
+     - 38,972
+     - 53.3%
+   * - ``top-trial-1``
+     - ``lsq_top``
+     - detailed placement
+     - -197.0, then 0.0 after repair
+     - -1.94, then 0.0
+     - not valid (see record)
+     - 40 to 48% of spine tiles (estimate)
+     - not run
+     - 35,535 of its own, and 4 slices
+     - 370.1 x 229.2 um, 34.4% of the spine
