@@ -14,8 +14,9 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
 
 # The flow's stages read the functional SDC with the test controls free (LSQ_FLOW). The timing model is
-# written from the SDC as sign-off reads it.
-SLICE_WORK = build/flow/lsq_slice
+# written from the SDC as sign-off reads it. FLOW_WORK is the work root of both levels.
+FLOW_WORK ?= build/flow
+SLICE_WORK = $(FLOW_WORK)/lsq_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/lsq_slice/base
 SLICE_MODEL = $(ORFS) DESIGN_CONFIG=flow/lsq_slice/config.mk WORK_HOME=$(SLICE_WORK) \
 	LSQ_SDC=constraints/lsq_slice.func.sdc
@@ -25,15 +26,35 @@ SLICE = $(SLICE_MODEL) LSQ_FLOW=1
 SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEW_CLOCK_TREE = $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),0,1)
 SLICE_VIEWS = $(SLICE_WORK)/views
-SLICE_VIEW_FILES = $(foreach corner,slow fast typical,$(SLICE_VIEWS)/lsq_slice_$(corner).lib) $(SLICE_VIEWS)/lsq_slice.lef
+VIEW_NAMES = lsq_slice_slow.lib lsq_slice_fast.lib lsq_slice_typical.lib lsq_slice.lef
+SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/,$(VIEW_NAMES))
 
-TOP_WORK = build/flow/lsq_top
+# The top reads the committed slice views, so that it never waits for a slice run.
+COMMITTED_VIEWS = views
+COMMITTED_VIEW_FILES = $(addprefix $(COMMITTED_VIEWS)/,$(VIEW_NAMES))
+
+TOP_WORK = $(FLOW_WORK)/lsq_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/lsq_top/base
 TOP = $(ORFS) DESIGN_CONFIG=flow/lsq_top/config.mk WORK_HOME=$(TOP_WORK) \
-	LSQ_SDC=constraints/lsq_top.func.sdc SLICE_VIEWS=$(SLICE_VIEWS) LSQ_FLOW=1
+	LSQ_SDC=constraints/lsq_top.func.sdc SLICE_VIEWS=$(COMMITTED_VIEWS) LSQ_FLOW=1
 
-.PHONY: all slice top slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-views \
-	top-synth top-floorplan top-place top-cts top-route top-finish check check-cases model bench signoff
+# stage stamps
+# Every stage depends on a stamp that holds a hash of its inputs' content, the previous stage's stamp and
+# the settings given here. The stamp is rewritten only when the hash changes, so a checkout with a build
+# restored from a cache reruns only the stages whose inputs differ, whatever the files' dates.
+STAMPS = $(FLOW_WORK)/stamps
+
+define stamp
+	@mkdir -p $(@D)
+	@set -o pipefail; { echo '$(strip $(2))'; sha256sum $(1); } | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+FORCE:
+
+.PHONY: all slice top slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-finish \
+	slice-views publish-views top-synth top-floorplan top-place top-cts top-route top-finish \
+	check check-ci check-cases ci model bench signoff FORCE
 
 all: slice top
 
@@ -43,6 +64,7 @@ build:
 # slice
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-gp: $(SLICE_RESULTS)/3_3_place_gp.odb
 slice-place: $(SLICE_RESULTS)/3_place.odb
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 slice-route: $(SLICE_RESULTS)/5_route.odb
@@ -50,26 +72,55 @@ slice-finish: $(SLICE_WORK)/final.odb
 slice-views: $(SLICE_VIEW_FILES)
 slice: slice-finish slice-views
 
-$(SLICE_RESULTS)/1_synth.odb: $(RTL_FILES) constraints/lsq_slice.func.sdc constraints/lsq_slice.budget.tcl \
-		flow/lsq_slice/config.mk | build
+$(STAMPS)/slice_synth: FORCE
+	$(call stamp,$(RTL_FILES) constraints/lsq_slice.func.sdc constraints/lsq_slice.budget.tcl \
+		flow/lsq_slice/config.mk flow/lsq_slice/setup.tcl,$(FLOW_HOME) $(RTL_FILES) $(DONT_USE) $(SYNTH_DONT_USE))
+
+$(STAMPS)/slice_floorplan: $(STAMPS)/slice_synth FORCE
+	$(call stamp,$(STAMPS)/slice_synth flow/lsq_slice/floorplan.tcl flow/lsq_slice/macros.tcl \
+		flow/lsq_slice/pdn.tcl flow/lsq_slice/scan_swap.tcl flow/common/tracks.tcl flow/common/scan.tcl)
+
+$(STAMPS)/slice_gp: $(STAMPS)/slice_floorplan FORCE
+	$(call stamp,$(STAMPS)/slice_floorplan flow/lsq_slice/scan_stitch.tcl)
+
+$(STAMPS)/slice_place: $(STAMPS)/slice_gp FORCE
+	$(call stamp,$(STAMPS)/slice_gp flow/common/place_repair.tcl)
+
+$(STAMPS)/slice_cts: $(STAMPS)/slice_place FORCE
+	$(call stamp,$(STAMPS)/slice_place flow/lsq_slice/clock.tcl flow/common/post_cts.tcl)
+
+$(STAMPS)/slice_route: $(STAMPS)/slice_cts FORCE
+	$(call stamp,$(STAMPS)/slice_cts)
+
+$(STAMPS)/slice_finish: $(STAMPS)/slice_route FORCE
+	$(call stamp,$(STAMPS)/slice_route)
+
+SLICE_VIEW_SOURCE = $(STAMPS)/slice_$(if $(filter 3_place,$(SLICE_VIEW_STAGE)),place,finish)
+
+$(STAMPS)/slice_views: $(SLICE_VIEW_SOURCE) FORCE
+	$(call stamp,$(SLICE_VIEW_SOURCE) flow/common/views.tcl,$(SLICE_VIEW_STAGE))
+
+$(SLICE_RESULTS)/1_synth.odb: $(STAMPS)/slice_synth | build
 	$(SLICE) clean_synth
 	$(SLICE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_WORK)/synth.v
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb flow/lsq_slice/floorplan.tcl flow/lsq_slice/macros.tcl \
-		flow/lsq_slice/pdn.tcl flow/lsq_slice/scan_swap.tcl flow/common/tracks.tcl flow/common/scan.tcl
+$(SLICE_RESULTS)/2_floorplan.odb: $(STAMPS)/slice_floorplan | $(SLICE_RESULTS)/1_synth.odb
 	$(SLICE) do-floorplan
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/lsq_slice/scan_stitch.tcl flow/common/place_repair.tcl
-	$(SLICE) do-place
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(STAMPS)/slice_gp | $(SLICE_RESULTS)/2_floorplan.odb
+	$(SLICE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/lsq_slice/clock.tcl flow/common/post_cts.tcl
+$(SLICE_RESULTS)/3_place.odb: $(STAMPS)/slice_place | $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(SLICE_RESULTS)/4_cts.odb: $(STAMPS)/slice_cts | $(SLICE_RESULTS)/3_place.odb
 	$(SLICE) do-cts
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb
+$(SLICE_RESULTS)/5_route.odb: $(STAMPS)/slice_route | $(SLICE_RESULTS)/4_cts.odb
 	$(SLICE) do-route
 
-$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
+$(SLICE_RESULTS)/6_final.odb: $(STAMPS)/slice_finish | $(SLICE_RESULTS)/5_route.odb
 	$(SLICE) do-finish
 
 $(SLICE_WORK)/final.odb: $(SLICE_RESULTS)/6_final.odb
@@ -77,8 +128,7 @@ $(SLICE_WORK)/final.odb: $(SLICE_RESULTS)/6_final.odb
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
 
 # slice views for the top level, one corner a session
-$(SLICE_VIEWS)/lsq_slice_%.lib: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/common/views.tcl \
-		constraints/lsq_slice.func.sdc constraints/lsq_slice.budget.tcl
+$(SLICE_VIEWS)/lsq_slice_%.lib: $(STAMPS)/slice_views | $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
 	mkdir -p $(SLICE_VIEWS)
 	$(SLICE_MODEL) VIEW_CORNER=$* VIEW_DATABASE=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb \
 		VIEW_CLOCK_TREE=$(SLICE_VIEW_CLOCK_TREE) VIEW_DIR=$(SLICE_VIEWS) \
@@ -87,6 +137,10 @@ $(SLICE_VIEWS)/lsq_slice_%.lib: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/co
 
 $(SLICE_VIEWS)/lsq_slice.lef: $(SLICE_VIEWS)/lsq_slice_typical.lib
 	test -s $@
+
+# The views are copied into the repository by hand, after a slice run that the top should follow.
+publish-views: $(SLICE_VIEW_FILES)
+	cp $(SLICE_VIEW_FILES) $(COMMITTED_VIEWS)/
 
 # top level
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -97,26 +151,44 @@ top-route: $(TOP_RESULTS)/5_route.odb
 top-finish: $(TOP_WORK)/final.odb
 top: top-finish
 
-$(TOP_RESULTS)/1_synth.odb: $(RTL_FILES) constraints/lsq_top.func.sdc flow/lsq_top/config.mk \
-		$(SLICE_VIEW_FILES) | build
+$(STAMPS)/top_synth: FORCE
+	$(call stamp,$(filter-out rtl/lsq_slice.sv,$(RTL_FILES)) constraints/lsq_top.func.sdc flow/lsq_top/config.mk flow/lsq_top/setup.tcl \
+		$(COMMITTED_VIEW_FILES),$(FLOW_HOME) $(RTL_FILES) $(DONT_USE) $(SYNTH_DONT_USE))
+
+$(STAMPS)/top_floorplan: $(STAMPS)/top_synth FORCE
+	$(call stamp,$(STAMPS)/top_synth flow/lsq_top/floorplan.tcl flow/lsq_top/macros.tcl flow/lsq_top/pdn.tcl \
+		flow/lsq_top/scan_swap.tcl flow/common/tracks.tcl flow/common/scan.tcl)
+
+$(STAMPS)/top_place: $(STAMPS)/top_floorplan FORCE
+	$(call stamp,$(STAMPS)/top_floorplan flow/lsq_top/scan_stitch.tcl flow/common/place_repair.tcl)
+
+$(STAMPS)/top_cts: $(STAMPS)/top_place FORCE
+	$(call stamp,$(STAMPS)/top_place flow/common/post_cts.tcl)
+
+$(STAMPS)/top_route: $(STAMPS)/top_cts FORCE
+	$(call stamp,$(STAMPS)/top_cts)
+
+$(STAMPS)/top_finish: $(STAMPS)/top_route FORCE
+	$(call stamp,$(STAMPS)/top_route)
+
+$(TOP_RESULTS)/1_synth.odb: $(STAMPS)/top_synth | build
 	$(TOP) clean_synth
 	$(TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/lsq_top/floorplan.tcl flow/lsq_top/macros.tcl \
-		flow/lsq_top/pdn.tcl flow/lsq_top/scan_swap.tcl flow/common/tracks.tcl flow/common/scan.tcl
+$(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/top_floorplan | $(TOP_RESULTS)/1_synth.odb
 	$(TOP) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/lsq_top/scan_stitch.tcl flow/common/place_repair.tcl
+$(TOP_RESULTS)/3_place.odb: $(STAMPS)/top_place | $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP) do-place
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/common/post_cts.tcl
+$(TOP_RESULTS)/4_cts.odb: $(STAMPS)/top_cts | $(TOP_RESULTS)/3_place.odb
 	$(TOP) do-cts
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_route.odb: $(STAMPS)/top_route | $(TOP_RESULTS)/4_cts.odb
 	$(TOP) do-route
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.odb: $(STAMPS)/top_finish | $(TOP_RESULTS)/5_route.odb
 	$(TOP) do-finish
 
 $(TOP_WORK)/final.odb: $(TOP_RESULTS)/6_final.odb
@@ -124,20 +196,41 @@ $(TOP_WORK)/final.odb: $(TOP_RESULTS)/6_final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 
 # floorplan and scan targets
-# The slice is held to its utilization once the tree and the hold buffers are in (CHECK_STAGE). The
-# placed slice reads about 5 points lower.
-CHECK = openroad -no_init -exit scripts/check_floorplan.tcl
-CHECK_STAGE ?= 4_cts
+CHECK = openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl
+CHECK_CONFIGS = SLICE_CONFIG=flow/lsq_slice/config.mk TOP_CONFIG=flow/lsq_top/config.mk
 
-check: $(SLICE_RESULTS)/$(CHECK_STAGE).odb $(TOP_RESULTS)/3_place.odb
-	SLICE_CONFIG=flow/lsq_slice/config.mk TOP_CONFIG=flow/lsq_top/config.mk \
-		SLICE_DB=$(SLICE_RESULTS)/$(CHECK_STAGE).odb $(CHECK)
+# The slice is held to its utilization once the tree and the hold buffers are in. Before the tree, the
+# check adds SLICE_TREE_GROWTH, the points that the tree and its repairs added to the slice at 0.9 GHz
+# (48.3% at global placement, 53.3% after the tree).
+SLICE_TREE_GROWTH ?= 5.0
+
+check: $(SLICE_RESULTS)/4_cts.odb $(TOP_RESULTS)/3_place.odb
+	$(CHECK_CONFIGS) SLICE_DB=$(SLICE_RESULTS)/4_cts.odb $(CHECK)
 	TOP_DB=$(TOP_RESULTS)/3_place.odb $(CHECK)
 
-# the slice's settings with M7 open to routing must fail
-check-cases: | build
-	SLICE_CONFIG=tests/cases/slice_routing_layer/config.mk $(CHECK) | tee build/check_cases.log; \
-		test $${PIPESTATUS[0]} -ne 0 && grep -q "FAIL slice routing layers" build/check_cases.log
+# the slice after global placement and the top's floorplan, as CI builds them
+check-ci: $(SLICE_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.odb
+	$(CHECK_CONFIGS) SLICE_DB=$(SLICE_RESULTS)/3_3_place_gp.odb SLICE_TREE_GROWTH=$(SLICE_TREE_GROWTH) $(CHECK)
+	TOP_DB=$(TOP_RESULTS)/2_floorplan.odb TOP_STAGE=floorplan $(CHECK)
+
+# Each case feeds the check a bad input and passes only when the check fails on it for that reason.
+CASES = $(FLOW_WORK)/cases
+
+check-cases: $(TOP_RESULTS)/2_floorplan.odb | build
+	mkdir -p $(CASES)
+	SLICE_CONFIG=tests/cases/slice_routing_layer/config.mk $(CHECK) > $(CASES)/slice_routing_layer.log; \
+		status=$$?; cat $(CASES)/slice_routing_layer.log; \
+		test $$status -ne 0 && grep -q "^FAIL slice routing layers" $(CASES)/slice_routing_layer.log
+	DB=$(TOP_RESULTS)/2_floorplan.odb OUT=$(CASES)/top_slice_chain_cut.odb \
+		openroad -threads 1 -no_init -exit tests/cases/top_slice_chain_cut/cut_chain.tcl
+	TOP_DB=$(CASES)/top_slice_chain_cut.odb TOP_STAGE=floorplan $(CHECK) > $(CASES)/top_slice_chain_cut.log; \
+		status=$$?; cat $(CASES)/top_slice_chain_cut.log; \
+		test $$status -ne 0 && grep -q "^FAIL top slice chains: 63 of 64" $(CASES)/top_slice_chain_cut.log
+
+-include scripts/checks.mk
+
+ci:
+	bash scripts/ci.sh
 
 model:
 	$(MAKE) -C model

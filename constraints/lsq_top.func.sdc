@@ -76,6 +76,11 @@ set_output_delay {*}$core_clock -max 555 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # asynchronous resets
+# Each reset takes a zero input delay on the clock of its own domain, so that the three synchronizer
+# first stages are constrained endpoints. The delay counts from the clock edge and not from the mean
+# arrival, because a reference pin would add the tree's latency to the bound below, which ignores it.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 # Both resets are asynchronous at the pin and enter a two-stage synchronizer in each domain that reads
 # them, so their hold checks are cut. Their setup side stays bounded to one core cycle from the pin.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]

@@ -1,6 +1,8 @@
 # Run as: openroad -no_init -exit scripts/check_floorplan.tcl
 # The inputs come from the environment: SLICE_CONFIG and TOP_CONFIG (flow settings), and SLICE_DB or
-# TOP_DB (a placed database, one level a session). A database that is named but missing fails.
+# TOP_DB (a database, one level a session). A database that is named but missing fails. SLICE_TREE_GROWTH
+# marks SLICE_DB as taken before the clock tree and gives the points of utilization that the tree and its
+# repairs add. TOP_STAGE=floorplan marks TOP_DB as taken before the spine chains are stitched.
 
 set failed 0
 set passed 0
@@ -26,6 +28,35 @@ proc setting {file key} {
     }
     close $channel
     return $value
+}
+
+# Returns the net and the nets that buffers fed by it drive (forward 1), or the net and the nets that
+# drive it through buffers (forward 0). Port buffers and hold repair buffers are passed so.
+proc buffered_nets {net forward} {
+    set found [list $net]
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            if {$forward && $pin eq "A"} {
+                set next [[$inst findITerm Y] getNet]
+            } elseif {!$forward && $pin eq "Y"} {
+                set next [[$inst findITerm A] getNet]
+            } else {
+                continue
+            }
+            if {$next ne "NULL" && $next ni $found} {
+                lappend found $next
+                lappend pending $next
+            }
+        }
+    }
+    return $found
 }
 
 proc microns {value} {
@@ -103,8 +134,16 @@ if {[info exists ::env(SLICE_DB)]} {
     }
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     set utilization [expr {100.0 * $cell_area / $core_area}]
-    check "slice utilization" [expr {abs($utilization - 53.0) <= 2.0}] \
-        [format "%.1f%% of the core, target 53%% within 2 points" $utilization]
+    if {[info exists ::env(SLICE_TREE_GROWTH)]} {
+        set growth $::env(SLICE_TREE_GROWTH)
+        set expected [expr {$utilization + $growth}]
+        check "slice utilization" [expr {abs($expected - 53.0) <= 2.0}] \
+            [format "%.1f%% of the core before the clock tree, so %.1f%% expected after it (%.1f points added by the tree and its repairs), target 53%% within 2 points" \
+            $utilization $expected $growth]
+    } else {
+        check "slice utilization" [expr {abs($utilization - 53.0) <= 2.0}] \
+            [format "%.1f%% of the core as built, target 53%% within 2 points" $utilization]
+    }
 
     set stray {}
     set signals 0
@@ -228,18 +267,29 @@ if {[info exists ::env(TOP_DB)]} {
     check "top clock pin" [expr {[$clock_pin yMin] == [$die yMin] && abs($offset) <= 0.1}] \
         [format "clk on the south edge, %.3f um from the spine's middle" $offset]
 
-    set chains [scan_chains 32 8]
-    check "top scan chains" [expr {[dict size $chains] == 8}] \
-        "[dict size $chains] of 8 spine chains complete"
+    # The spine chains are stitched after global placement, so a floorplan has none yet.
+    if {[info exists ::env(TOP_STAGE)] && $::env(TOP_STAGE) eq "floorplan"} {
+        puts "SKIP top scan chains: the spine chains are stitched after global placement, and $::env(TOP_DB) is a floorplan"
+    } else {
+        set chains [scan_chains 32 8]
+        check "top scan chains" [expr {[dict size $chains] == 8}] \
+            "[dict size $chains] of 8 spine chains complete"
+    }
+
     set joined 0
     for {set chain 0} {$chain < 32} {incr chain} {
         set slice "u_slice[expr {$chain / 8}]"
-        foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
-            set net [[$block findBTerm $name] getNet]
+        foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] forward {1 0} {
+            set port_net [[$block findBTerm $name] getNet]
             set pin [string map [list "\[$chain\]" "\[[expr {$chain % 8}]\]"] $name]
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getInst] getName] eq $slice && [[$iterm getMTerm] getName] eq $pin} {
-                    incr joined
+            if {$port_net eq "NULL"} {
+                continue
+            }
+            foreach net [buffered_nets $port_net $forward] {
+                foreach iterm [$net getITerms] {
+                    if {[[$iterm getInst] getName] eq $slice && [[$iterm getMTerm] getName] eq $pin} {
+                        incr joined
+                    }
                 }
             }
         }

@@ -4,8 +4,13 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 [ -e build ] || mkdir build
-mkdir -p build/ci
-log=build/ci
+
+# FLOW_WORK is the flow's work root and CI_LOG the folder for logs and sign-off runs. The thread counts
+# are fixed, so that runs repeat exactly, and add up to 14 of the machine's 15 cores.
+flow=${FLOW_WORK:-build/flow}
+log=${CI_LOG:-build/ci}
+mkdir -p "$log"
+start=$SECONDS
 
 passed=0
 failed=0
@@ -31,38 +36,46 @@ verdict() {
 }
 
 # function checks of both levels, beside the flow
+# The top's bench and mutants take longest, so they get the most threads.
 (
-  signoff run signoff/lsq_top.toml --only lock,design,bench,coverage,mutants --out $log/top_function -j 5 \
-    > $log/top_function.log 2>&1
+  signoff run signoff/lsq_top.toml --only lock,design,bench,coverage,mutants --out $log/top_function \
+    -j 6 > $log/top_function.log 2>&1
   echo $? > $log/top_function.status
 ) &
-function_job=$!
+top_function_job=$!
+(
+  signoff run signoff/lsq_slice.toml --only lock,design,bench,coverage --out $log/slice_function \
+    -j 2 > $log/slice_function.log 2>&1
+  echo $? > $log/slice_function.status
+) &
+slice_function_job=$!
 
-# slice flow through global placement, then the top's synthesis and floorplan on the committed slice views
-make slice-gp NUM_CORES=8 > $log/slice_flow.log 2>&1
+# slice flow through global placement, and beside it the top's synthesis and floorplan on the committed
+# slice views
+make slice-gp FLOW_WORK=$flow NUM_CORES=4 > $log/slice_flow.log 2>&1 &
+slice_job=$!
+make top-floorplan FLOW_WORK=$flow NUM_CORES=2 > $log/top_flow.log 2>&1
+top_status=$?
+wait $slice_job
 record slice_flow $?
-make top-floorplan NUM_CORES=4 > $log/top_flow.log 2>&1
-record top_flow $?
+record top_flow $top_status
 
-signoff run signoff/lsq_slice.toml --only lock,design,bench,coverage --out $log/slice_function -j 4 \
-  > $log/slice_function.log 2>&1
-verdict $? $log/slice_function.log
-record slice_function $?
-
-signoff run signoff/lsq_slice.toml --early build/flow/lsq_slice/results/asap7/lsq_slice/base/3_3_place_gp.odb \
-  --out $log/slice_early -j 4 > $log/slice_early.log 2>&1
-verdict $? $log/slice_early.log
-record slice_early $?
-
-signoff run signoff/lsq_top.toml --early build/flow/lsq_top/synth.v --out $log/top_early -j 4 \
+signoff run signoff/lsq_slice.toml --early $flow/lsq_slice/results/asap7/lsq_slice/base/3_3_place_gp.odb \
+  --out $log/slice_early -j 3 > $log/slice_early.log 2>&1 &
+slice_early_job=$!
+signoff run signoff/lsq_top.toml --early $flow/lsq_top/synth.v --out $log/top_early -j 3 \
   > $log/top_early.log 2>&1
 verdict $? $log/top_early.log
-record top_early $?
+top_early_status=$?
+wait $slice_early_job
+verdict $? $log/slice_early.log
+record slice_early $?
+record top_early $top_early_status
 
-make check-ci > $log/floorplan_targets.log 2>&1
+make check-ci FLOW_WORK=$flow > $log/floorplan_targets.log 2>&1
 record floorplan_targets $?
 
-make check-cases > $log/floorplan_targets_bad_input.log 2>&1
+make check-cases FLOW_WORK=$flow > $log/floorplan_targets_bad_input.log 2>&1
 record floorplan_targets_bad_input $?
 
 make check-reset-x > $log/reset_x.log 2>&1
@@ -71,14 +84,17 @@ record reset_x $?
 make check-cases-reset_x_missing_reset > $log/reset_x_bad_input.log 2>&1
 record reset_x_bad_input $?
 
-wait $function_job
-cat $log/top_function.log
-verdict "$(cat $log/top_function.status)" $log/top_function.log
-record top_function $?
+wait $top_function_job $slice_function_job
+for level in top slice; do
+  cat $log/${level}_function.log
+  verdict "$(cat $log/${level}_function.status)" $log/${level}_function.log
+  record ${level}_function $?
+done
 
 echo
 for index in "${!names[@]}"; do
   echo "${names[$index]}: $([ "${results[$index]}" -eq 0 ] && echo pass || echo fail)"
 done
+echo "ci time: $((SECONDS - start)) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

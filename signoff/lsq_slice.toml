@@ -30,3 +30,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# the slice's own port budgets, the same for all four copies: 65% of the period outside and 35% inside
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.722]
+output_ns = [0.0, 0.722]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

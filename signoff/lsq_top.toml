@@ -32,6 +32,14 @@ lef = "views/lsq_slice.lef"
 gds = "build/flow/lsq_slice/final.gds"
 lib = { slow = "views/lsq_slice_slow.lib", fast = "views/lsq_slice_fast.lib", typical = "views/lsq_slice_typical.lib" }
 
+[[rebuilt]]
+committed = "views/lsq_slice_*.lib"
+built = "build/flow/lsq_slice/views/lsq_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/lsq_slice.lef"
+built = "build/flow/lsq_slice/views/lsq_slice.lef"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
