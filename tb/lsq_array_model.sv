@@ -242,6 +242,18 @@ module lsq_array_model
     return (slot >= 0 && accepted[slot][lsid]) ? accept_edge[slot][lsid] : -1;
   endfunction
 
+  function automatic bit all_accepted_block(tb_block block);
+    int slot;
+    slot = slot_of(block);
+    return slot >= 0 && all_accepted(slot);
+  endfunction
+
+  function automatic bit all_answered_block(tb_block block);
+    int slot;
+    slot = slot_of(block);
+    return slot >= 0 && all_answered(slot);
+  endfunction
+
   function automatic bit stores_arrived(tb_block block);
     int slot;
     slot = slot_of(block);

@@ -66,6 +66,7 @@ module lsq_axi_master
   longint      write_accept_edge;
   longint      read_accept_edge;
   bit          previous_write_valids;
+  bit          previous_write_ready;
   bit          previous_bvalid;
   bit          previous_rvalid;
   logic [1:0]  previous_bresp;
@@ -93,6 +94,7 @@ module lsq_axi_master
     write_accept_edge = -1;
     read_accept_edge = -1;
     previous_write_valids = 0;
+    previous_write_ready = 0;
     previous_bvalid = 0;
     previous_rvalid = 0;
     previous_bresp = 0;
@@ -193,6 +195,10 @@ module lsq_axi_master
       if (awready && !previous_write_valids) begin
         fail("s_axi_awready high without both write valids at the previous edge");
       end
+      // a write taken at the first ready edge leaves its response waiting, so ready cannot stay high
+      if (awready && previous_write_ready) begin
+        fail("s_axi_awready high at two edges in a row");
+      end
       if (edges_out_of_reset >= 4 && arready == rvalid) begin
         fail($sformatf("s_axi_arready %0d with s_axi_rvalid %0d", arready, rvalid));
       end
@@ -235,6 +241,7 @@ module lsq_axi_master
       previous_rresp = rresp;
     end
     previous_write_valids = awvalid && wvalid;
+    previous_write_ready = axi_rst_n && awready;
 
     // master
     if (request && write_channel == CHANNEL_IDLE && read_channel == CHANNEL_IDLE) begin

@@ -41,6 +41,16 @@ module lsq_l2_model
   } read_t;
 
   read_t  reads[$];
+
+  // every accepted request in order
+  typedef struct {
+    longint      at;
+    bit          write;
+    logic [31:0] address;
+  } request_t;
+
+  request_t accepted[$];
+
   int     reads_sent;
   int     reads_accepted;
   int     writes_accepted;
@@ -243,6 +253,7 @@ module lsq_l2_model
     end
     held = 0;
     if (req_valid && req_ready) begin
+      accepted.push_back('{cycle, req_write, req_address});
       check_epoch();
       if (req_write) begin
         take_write();

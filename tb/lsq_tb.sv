@@ -501,8 +501,40 @@ module lsq_tb;
     axi_rst_n = 1;
   endtask
 
+  // lines read from L2 since entry first of its log
+  function automatic void lines_read(int first, ref bit read [logic [25:0]]);
+    read.delete();
+    for (int i = first; i < u_l2.accepted.size(); i++) begin
+      if (!u_l2.accepted[i].write) begin
+        read[u_l2.accepted[i].address[31:6]] = 1;
+      end
+    end
+  endfunction
+
+  task automatic load_lines(logic [31:0] lines [$], string name);
+    tb_block block;
+    block = null;
+    u_array.max_in_flight = 4;
+    foreach (lines[i]) begin
+      if (block == null || block.ops.size() == 16) begin
+        block = new_block(name);
+        run(block);
+      end
+      block.add(load(lines[i] + 32'(8 * random.below(8)), 8'hFF, 10'(i), i % 4));
+    end
+    wait_idle(40000, name);
+    u_array.max_in_flight = SLOTS;
+  endtask
+
   // random programs over a small pool of doublewords
   logic [31:0] pool [$];
+
+  // tags spread over address bits [31:14], so that every address bit of an entry is used
+  function automatic logic [31:0] far_line(int slice, int set, int tag);
+    logic [17:0] spread;
+    spread = 18'(tag * 18'h2_D5A3) ^ 18'h2_A5A5;
+    return {spread, 6'(set), 2'(slice), 6'b0};
+  endfunction
 
   function automatic void pool_lines(int per_slice, int sets, int tags, int first_set, int first_tag);
     pool.delete();
@@ -510,7 +542,7 @@ module lsq_tb;
       for (int s = 0; s < sets; s++) begin
         for (int t = 0; t < tags; t++) begin
           if (pool.size() < 4 * per_slice * sets * tags) begin
-            pool.push_back(line_address(k, first_set + s, first_tag + t));
+            pool.push_back(far_line(k, first_set + s, first_tag + t));
           end
         end
       end
@@ -771,6 +803,93 @@ module lsq_tb;
     end
   endtask
 
+  // training with the store held back only as long as the load needs to issue first
+  task automatic train_hash(logic [31:0] address, logic [9:0] hash);
+    tb_block block;
+    block = dependence_block("training", address, hash, 14);
+    run(block);
+    wait_idle(2000, "training");
+    expect_violations(block, 1, "training");
+  endtask
+
+  // Every hash of every slice is timed against an older store held back on port 3. A load
+  // predicted dependent is answered after that store is accepted, and any other load before.
+  bit predicted [4][1024];
+
+  task automatic predictor_sweep(string what);
+    int      order [4][$];
+    tb_block blocks [$];
+    int      count;
+    int      margin;
+    for (int k = 0; k < 4; k++) begin
+      for (int h = 0; h < 1024; h++) begin
+        order[k].push_back(h);
+      end
+      for (int i = 1023; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random.below(i + 1);
+        swap = order[k][i];
+        order[k][i] = order[k][j];
+        order[k][j] = swap;
+      end
+    end
+
+    // four blocks of eight entries a slice at most, so that no slice overflows
+    u_array.max_in_flight = 4;
+    count = 0;
+    while (order[3].size() > 0) begin
+      tb_block block;
+      tb_op    op;
+      block = new_block(what);
+      op = store(line_address(count % 4, 30, 6) + 32'(8 * (count % 8)), 8'hFF, random.next(), 10'h3FF, 3);
+      op.delay = 75;
+      block.add(op);
+      for (int i = 0; i < 7; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (order[k].size() > 0) begin
+            block.add(load(line_address(k, 20 + random.below(4), 6) + 32'(8 * random.below(8)), 8'hFF,
+                           10'(order[k].pop_front()), (4 * i + k) % 3));
+          end
+        end
+      end
+      run(block);
+      blocks.push_back(block);
+      count++;
+    end
+    wait_idle(40000, what);
+    u_array.max_in_flight = SLOTS;
+
+    margin = 1000;
+    foreach (blocks[b]) begin
+      longint store_edge;
+      store_edge = blocks[b].ops[0].accepted_at;
+      if (blocks[b].dispatches != 1 || blocks[b].violations != 0 || blocks[b].overflows != 0) begin
+        fail($sformatf("%s: block %0d was dispatched %0d times, with %0d violations and %0d overflows", what, blocks[b].id,
+                       blocks[b].dispatches, blocks[b].violations, blocks[b].overflows));
+        continue;
+      end
+      for (int i = 1; i < blocks[b].ops.size(); i++) begin
+        tb_op op;
+        int   k;
+        op = blocks[b].ops[i];
+        k = slice_of(op.address);
+        if (predicted[k][op.hash] && op.answered_at <= store_edge) begin
+          fail($sformatf("%s: load with trained hash %03x in slice %0d answered at cycle %0d, before its older store was accepted at %0d",
+                         what, op.hash, k, op.answered_at, store_edge));
+        end
+        if (!predicted[k][op.hash] && op.answered_at >= store_edge) begin
+          fail($sformatf("%s: load with untrained hash %03x in slice %0d waited for its older store (answered at cycle %0d, store accepted at %0d)",
+                         what, op.hash, k, op.answered_at, store_edge));
+        end
+        if (!predicted[k][op.hash] && store_edge - op.answered_at < margin) begin
+          margin = int'(store_edge - op.answered_at);
+        end
+      end
+    end
+    $display("%s: %0d blocks, untrained loads answered at least %0d cycles before their older store", what, count, margin);
+  endtask
+
   task automatic test_predictor();
     logic [31:0] lines [$];
     logic [31:0] address [4];
@@ -819,6 +938,30 @@ module lsq_tb;
     dependence_run("prediction enabled", address[1], hash[1], 0);
     dependence_run("prediction enabled, trained while disabled", address[0], hash[0], 0);
 
+    // one hash in every group of every slice, then every hash of every slice
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        lines.push_back(line_address(k, 20 + s, 6));
+      end
+      lines.push_back(line_address(k, 30, 6));
+    end
+    warm_lines(lines);
+    clear_predictor();
+    for (int k = 0; k < 4; k++) begin
+      for (int h = 0; h < 1024; h++) begin
+        predicted[k][h] = 0;
+      end
+    end
+    for (int g = 0; g < 32; g++) begin
+      for (int k = 0; k < 4; k++) begin
+        logic [9:0] trained;
+        trained = {5'(g), 5'((7 * g + 5 * k + 3) % 32)};
+        train_hash(lines[k] + 32'(8 * (g % 8)), trained);
+        predicted[k][trained] = 1;
+      end
+    end
+    predictor_sweep("predictor sweep");
+
     // automatic clear after 65,536 cycles
     set_control(32'h3);
     dependence_run("retrained", address[3] + 32'h100, hash[3], 1);
@@ -827,9 +970,56 @@ module lsq_tb;
     check_counters("predictor");
   endtask
 
-  // a 256-byte stride puts every operation in one slice
+  // An arrival at a slice that one block fills must name the arrival's own, younger block.
+  task automatic overflow_names_arrival();
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] lines [$];
+      tb_block     full;
+      tb_block     late;
+      longint      start;
+      lines.delete();
+      for (int i = 0; i < 4; i++) begin
+        lines.push_back(line_address(k, 56 + i, 9));
+      end
+      warm_lines(lines);
+      fill_to_slot(2 * k + 1);
+      full = new_block("fills the slice");
+      for (int i = 0; i < LSQ_ENTRIES; i++) begin
+        full.add(load(lines[i % 4] + 32'(8 * ((i / 4) % 8)), 8'hFF, 10'(i), i % 4));
+      end
+      full.hold_commit = 1;
+      run(full);
+      start = cycle;
+      while (!(u_array.all_accepted_block(full) && u_array.all_answered_block(full))) begin
+        tick(1);
+        if (cycle - start > 1000) begin
+          abort($sformatf("the loads filling slice %0d were not answered", k));
+        end
+      end
+      late = new_block("arrives at a full slice");
+      late.add(load(lines[1] + 32'h8, 8'hFF, 10'h2F0, k));
+      run(late);
+      start = cycle;
+      while (late.overflows == 0 && full.overflows == 0) begin
+        tick(1);
+        if (cycle - start > 500) begin
+          abort($sformatf("no overflow for the arrival at full slice %0d", k));
+        end
+      end
+      if (full.overflows != 0) begin
+        fail($sformatf("the overflow in slice %0d named block %0d, which fills the slice, and not the younger arrival's block %0d",
+                       k, full.id, late.id));
+      end
+      full.hold_commit = 0;
+      wait_idle(4000, "overflow of an arriving block");
+    end
+  endtask
+
+  // a 256-byte stride puts nearly every operation of a round in one slice
   task automatic test_overflow();
     for (int round = 0; round < 4; round++) begin
+      logic [31:0] high;
+      high = {18'(random.next()), 14'b0};
       for (int b = 0; b < 6; b++) begin
         tb_block block;
         int      size;
@@ -837,7 +1027,9 @@ module lsq_tb;
         size = 12 + random.below(21);
         for (int i = 0; i < size; i++) begin
           logic [31:0] address;
-          address = 32'h0040_0000 + 32'(256 * random.below(48)) + ((round >= 2) ? 32'(64 * random.below(round)) : 32'd0);
+          int          slice;
+          slice = random.chance(85) ? round : random.below(4);
+          address = (random.chance(50) ? high : {~high[31:14], 14'b0}) | 32'(256 * random.below(48)) | 32'(64 * slice);
           if (random.chance(30) || (b == 0 && i == 0)) begin
             tb_op op;
             op = store(address, random.any_mask(), random.next(), 10'(i), random.below(4));
@@ -854,6 +1046,7 @@ module lsq_tb;
       end
       wait_idle(40000, "stride backlog");
     end
+    overflow_names_arrival();
     $display("overflow: %0d overflows, %0d violations, %0d flushes, %0d blocks", u_array.overflow_events,
              u_array.violation_events, u_array.flushes_accepted, u_array.blocks_done);
     if (u_array.overflow_events == 0) begin
@@ -862,8 +1055,80 @@ module lsq_tb;
     check_counters("overflow");
   endtask
 
+  // a phase of one load per line, and the lines that L2 must read for it
+  task automatic lru_phase(string what, logic [31:0] lines [$], bit expect_read [$]);
+    int first;
+    int misses;
+    bit read [logic [25:0]];
+    first = u_l2.accepted.size();
+    load_lines(lines, what);
+    lines_read(first, read);
+    misses = 0;
+    foreach (lines[i]) begin
+      misses += expect_read[i];
+      if (read.exists(lines[i][31:6]) != expect_read[i]) begin
+        string outcome;
+        if (expect_read[i]) begin
+          outcome = "not read from L2, so it hit in a way that should have been replaced";
+        end else begin
+          outcome = "read from L2, so the wrong way was replaced";
+        end
+        fail($sformatf("%s: line %08x in slice %0d set %0d was %s", what, lines[i], slice_of(lines[i]), lines[i][13:8], outcome));
+      end
+    end
+    if (read.size() != misses) begin
+      fail($sformatf("%s: %0d lines read from L2, expected %0d", what, read.size(), misses));
+    end
+  endtask
+
+  // The least recently used way is the victim. Each set sees its own random sequence of three
+  // lines, half of them replacing one, and the bench keeps the lines of each set in order of use.
+  task automatic lru_victims();
+    logic [31:0] held [256][$];
+    for (int phase = 0; phase < 12; phase++) begin
+      logic [31:0] lines [$];
+      bit          expect_read [$];
+      for (int s = 0; s < 64; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          logic [31:0] line;
+          int          index;
+          int          found;
+          index = 4 * s + k;
+          if (phase < 2) begin
+            line = line_address(k, s, 24 + phase);
+          end else if (random.chance(50)) begin
+            line = held[index][random.below(2)];
+          end else begin
+            line = line_address(k, s, 24);
+            for (int t = 24; t < 27; t++) begin
+              if (line_address(k, s, t) != held[index][0] && line_address(k, s, t) != held[index][1]) begin
+                line = line_address(k, s, t);
+              end
+            end
+          end
+          found = -1;
+          foreach (held[index][i]) begin
+            if (held[index][i] == line) begin
+              found = i;
+            end
+          end
+          if (found >= 0) begin
+            held[index].delete(found);
+          end else if (held[index].size() == 2) begin
+            void'(held[index].pop_front());
+          end
+          held[index].push_back(line);
+          lines.push_back(line);
+          expect_read.push_back(found < 0);
+        end
+      end
+      lru_phase($sformatf("replacement phase %0d", phase), lines, expect_read);
+    end
+  endtask
+
   // misses, fills and write-through
   task automatic test_misses();
+    lru_victims();
     u_l2.latency_min = 20;
     u_l2.latency_max = 40;
     u_l2.interleave = 1;
@@ -888,6 +1153,9 @@ module lsq_tb;
     int          accept_after;
     logic [31:0] cached;
     tb_block     block;
+    logic [31:0] resident_lines [$];
+    int          first_request;
+    bit          read [logic [25:0]];
 
     // train one hash and cache one line before the core reset
     set_control(32'h1);
@@ -895,6 +1163,16 @@ module lsq_tb;
     warm_lines('{cached});
     dependence_run("trained before reset", cached + 32'h8, 10'h123, 1);
     dependence_run("trained before reset, again", cached + 32'h8, 10'h123, 0);
+
+    // both ways of every set of every slice hold a line when the core reset comes
+    for (int tag = 20; tag < 22; tag++) begin
+      for (int s = 0; s < 64; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          resident_lines.push_back(line_address(k, s, tag));
+        end
+      end
+    end
+    load_lines(resident_lines, "resident lines");
 
     // core reset with fills open
     u_l2.latency_min = 30;
@@ -917,8 +1195,27 @@ module lsq_tb;
         expect_register(ADDR_CTRL, 32'h1, "during the core reset");
         write_register(ADDR_CMD, 32'h3, OKAY);
       end
+      begin
+        // another agent rewrites the resident lines while the core reset holds
+        tick(8);
+        foreach (resident_lines[i]) begin
+          for (int d = 0; d < 8; d++) begin
+            l2_image[{resident_lines[i][31:6], 3'(d)}] = random.next();
+          end
+        end
+      end
     join
     wait_idle(40000, "traffic after the core reset");
+
+    // the bank's valid bits were cleared, so each line is read again and holds the new data
+    first_request = u_l2.accepted.size();
+    load_lines(resident_lines, "resident before the reset");
+    lines_read(first_request, read);
+    foreach (resident_lines[i]) begin
+      if (!read.exists(resident_lines[i][31:6])) begin
+        fail($sformatf("line %08x hit in slice %0d after the core reset cleared the bank", resident_lines[i], slice_of(resident_lines[i])));
+      end
+    end
     u_array.probe_after_reset = 0;
     check_counters("after the core reset");
     check_status("after the core reset");
@@ -1598,6 +1895,85 @@ module lsq_tb;
     wait_idle(4000, "dr19 loads again");
   endtask
 
+  // A load that needs two older stores is flushed around its second pass, in every slice.
+  task automatic continuation_flush();
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] x;
+      tb_block     block;
+      tb_op        op;
+      x = line_address(k, 42, 7) + 32'h10;
+      warm_lines('{x});
+      for (int offset = 0; offset < 14; offset++) begin
+        block = new_block("second pass flushed");
+        block.add(store(x, 8'h0F, random.next(), 10'h1C0, 0));
+        block.add(store(x, 8'hF0, random.next(), 10'h1C1, 1));
+        op = load(x, 8'hFF, 10'h1C2, 2);
+        op.hold = 1;
+        block.add(op);
+        block.hold_commit = 1;
+        run(block);
+        wait_arrived(block, 200);
+        u_array.release_op(block, 2);
+        tick(offset);
+        u_array.request_flush(u_array.slot_of(block), 1);
+        wait_idle(2000, "second pass flushed");
+      end
+
+      // the slice still serves a load from two stores, twice over
+      for (int i = 0; i < 2; i++) begin
+        block = new_block("two stores after the flushes");
+        block.add(store(x, 8'h0F, random.next(), 10'h1C3, 0));
+        block.add(store(x, 8'hF0, random.next(), 10'h1C4, 1));
+        op = load(x, 8'hFF, 10'h1C5, 2);
+        op.delay = 12;
+        block.add(op);
+        run(block);
+        wait_idle(2000, "two stores after the flushes");
+        if (block.commits != 1) begin
+          fail($sformatf("slice %0d did not complete a load from two stores after the flushes", k));
+        end
+      end
+    end
+  endtask
+
+  // With stores to other lines waiting in the L2 arbiter, a miss goes next after one store.
+  task automatic miss_between_stores();
+    for (int k = 0; k < 4; k++) begin
+      tb_block     stores_block;
+      tb_block     miss_block;
+      logic [31:0] line;
+      int          first;
+      int          position;
+      stores_block = new_block("stores to other lines");
+      for (int i = 0; i < 8; i++) begin
+        stores_block.add(store(line_address(k, 48 + i, 3) + 32'(8 * i), 8'hFF, random.next(), 10'(i), i % 4));
+      end
+      stores_block.hold_commit = 1;
+      run(stores_block);
+      wait_arrived(stores_block, 200);
+      u_l2.stall_from = cycle + 2;
+      u_l2.stall_until = cycle + 80;
+      stores_block.hold_commit = 0;
+      tick(24);
+      line = line_address(k, 60, 30 + k);
+      miss_block = new_block("miss behind the stores");
+      miss_block.add(load(line, 8'hFF, 10'h1D0, k));
+      run(miss_block);
+      first = u_l2.accepted.size();
+      wait_idle(4000, "miss between stores");
+      position = -1;
+      for (int i = first; i < u_l2.accepted.size(); i++) begin
+        if (position < 0 && !u_l2.accepted[i].write && u_l2.accepted[i].address[31:6] == line[31:6]) begin
+          position = i - first;
+        end
+      end
+      if (position < 0 || position > 1) begin
+        fail($sformatf("the read of line %08x from slice %0d was L2 request %0d after the stall, behind stores to other lines",
+                       line, k, position));
+      end
+    end
+  endtask
+
   task automatic test_directed(int part);
     string name;
     if ($value$plusargs("case=%s", name)) begin
@@ -1608,7 +1984,7 @@ module lsq_tb;
     end else begin
       cases = '{"dr8_flush_in_flight_arrival", "dr10_entry_reuse_forward", "dr11_late_store_younger_forward",
                 "dr16_commit_l2_stall", "dr17_held_op_across_flush", "dr18_fill_replaces_draining_way",
-                "dr19_double_reset_open_read"};
+                "dr19_double_reset_open_read", "continuation_flush", "miss_between_stores"};
     end
     set_control(32'h1);
     foreach (cases[i]) begin
@@ -1628,6 +2004,8 @@ module lsq_tb;
         "dr17_held_op_across_flush": dr17_held_op_across_flush();
         "dr18_fill_replaces_draining_way": dr18_fill_replaces_draining_way();
         "dr19_double_reset_open_read": dr19_double_reset_open_read();
+        "continuation_flush": continuation_flush();
+        "miss_between_stores": miss_between_stores();
         default: fail($sformatf("unknown case %s", cases[i]));
       endcase
       wait_idle(4000, cases[i]);
