@@ -50,3 +50,23 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - 35,535 of its own, and 4 slices
      - 370.1 x 229.2 um, 34.4% of the spine
+   * - ``slice-ci-1``
+     - ``lsq_slice``
+     - global placement (the CI flow, commit d9914c3)
+     - +3.5
+     - 0.0
+     - not timed
+     - not run
+     - not run
+     - 34,702
+     - 48.3%
+   * - ``top-ci-1``
+     - ``lsq_top``
+     - floorplan (the CI flow, commit d9914c3)
+     - +196.7 (ideal clocks, no placement)
+     - 0.0
+     - not timed
+     - not run
+     - not run
+     - 33,906 of its own
+     - 370.1 x 229.2 um

@@ -17,28 +17,34 @@ their abstracts.
 
 ## Status
 
-The design is **not signed off**. Both levels have been placed at the real clock. Routing, GDS,
-the whole sign-off runs and flat timing are still open. The RTL is not frozen.
+The design is **not signed off**. Both levels have been placed at the real clock, and CI passes on a
+clean checkout (`ci-1`). Routing, GDS, the whole sign-off runs, IR drop and flat timing on extracted
+parasitics are still open, and the RTL is not frozen. The figures below come from the runs named,
+each recorded in `runs/`; the bench figures are from commit d9914c3.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | placed slice WNS 0.0 ps after repair (-0.9 ps after the clock tree); placed top WNS 0.0 ps on the placed slice's models | `slice-trial-1`, `top-trial-1` |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | slice: +3.5 ps at global placement; 0.0 ps after repair at detailed placement and -0.9 ps after the clock tree on an earlier RTL; top: 0.0 ps after repair at placement | `slice-ci-1`, `slice-trial-1`, `top-trial-1` |
 | hold at FF | 0 ps | slice +9.6 ps after the clock tree; top not yet valid | `slice-trial-1` |
-| load throughput, random cache hits on four ports | at least 2.4 a cycle | 2.734 | bench `test=workload`, commit 2c52b51 |
-| cache-hit load latency, farthest slice | at most 11 cycles | 7 | bench `test=latency`, commit 2c52b51 |
-| arrival stage in one cycle | one cycle | one cycle by construction; worst placed path ends there | `slice-trial-1` |
-| slice utilisation | 53% | 53.3% after the clock tree on 150.0 x 110.6 um | `slice-trial-1` |
-| outline ratio | about 1.6:1 | 370.1 x 229.2 um, 1.61:1 | `top-trial-1` |
-| channels | at most 10 um | 7.85 um between north and south slices | `top-trial-1` |
-| SLVT share | at most 25% | 0.7% of slice cells | `slice-trial-1` |
+| load throughput, random cache hits on four ports | at least 2.4 a cycle | 2.734 | `ci-1`, bench `test=workload` |
+| cache-hit load latency, farthest slice | at most 11 cycles | 7 | `ci-1`, bench `test=latency` |
+| arrival stage in one cycle | one cycle | one cycle by construction; the worst placed path ends there | `slice-trial-1` |
+| slice utilisation | 53% | 48.3% placed, 53.3% after the clock tree, on 150.0 x 110.6 um | `slice-ci-1`, `slice-trial-1` |
+| outline ratio | about 1.6:1 | 370.1 x 229.2 um, 1.61:1 | `top-ci-1` |
+| channels | at most 10 um | 7.85 um between north and south slices | `top-ci-1` |
+| pins on the spine-facing edge only | slice east edge | 507 of 507 on the east edge, M4 and M6 | `ci-1` |
+| monitor keep-out | no cells, no M1 to M5 | 0 cells over the 29 x 29 um box; placement and routing blockages in place | `top-trial-1`, `ci-1` |
+| SLVT share | at most 25% | 0.7% of slice cells, 0.3% of spine cells | `slice-trial-1`, `top-trial-1` |
 | static IR drop | 3% per rail (1% slice, 2% top) | not measured | open |
-| cells, placed | about 110,000 | about 190,000 estimated (slice 38,972 after the clock tree; spine 33,103 after synthesis) | `slice-trial-1`, `top-trial-1` |
-| line and branch coverage | 90% | top 99.8% and 99.7%, slice 99.6% and 99.5% | signoff `coverage`, commit 2c52b51 |
+| cells, placed | about 110,000 | about 190,000 estimated (slice 38,972 after the clock tree, spine 35,535 placed) | `slice-trial-1`, `top-trial-1` |
+| line and branch coverage | 90% | top 99.8% and 99.7%, slice 99.6% and 99.5% | signoff `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | passed | `ci-1` |
 
 The cell count is well over the requirement's estimate. The specification's section on sizes gives
 the reasons (the flip-flop predictor, the 16-to-1 crossbar payload, the response buffers that the
-credit loops need, scan hold buffers), and no function was added or removed to move it. Open items
-stand in `signoff/pending` and `tb/pending`, where present.
+credit loops need, and the scan hold buffers that the clock tree's gated branches call for), and no
+function was added or removed to move it. The layout runs so far used RTL that was not yet final
+(see each record), so the placed figures will move with the next full run.
 
 ## Using the repository
 
@@ -48,7 +54,7 @@ platform, Verilator, Icarus Verilog, OpenSTA and KLayout. `make model` also need
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (about 20 minutes) |
+| `make ci` | the test command: what CI runs on every landing (about 15 minutes on 14 threads) |
 | `make slice-place`, `make top-place` | each level through placement; later stages are `-cts`, `-route`, `-finish` |
 | `make slice-views`, `make publish-views` | write the slice's abstract and timing models, and copy them to `views/` |
 | `make model` | the Murphi models of the block messages and of the slice pipeline |
