@@ -1974,13 +1974,160 @@ module lsq_tb;
     end
   endtask
 
+  // An arrival report and a load response of a slot are in flight while the slot is flushed, dispatched, flushed and dispatched again.
+  task automatic mc1_stale_item_two_dispatches();
+    logic [31:0] hit;
+    hit = line_address(0, 44, 8);
+    warm_lines('{hit});
+    u_l2.latency_min = 30;
+    u_l2.latency_max = 30;
+    u_l2.interleave = 1;
+    for (int offset = 2; offset < 14; offset++) begin
+      tb_block misses;
+      tb_block block;
+      tb_op    op;
+      int      slot;
+      longint  accepted_at;
+      longint  third_at;
+
+      // misses in slices 1 to 3 answer in a burst on port 0
+      misses = new_block("mc1 misses");
+      for (int i = 0; i < 24; i++) begin
+        misses.add(load(line_address(1 + i % 3, 44, 20 + offset) + 32'(8 * (i / 3)), 8'hFF, 10'(10'h1E0 + i), 0));
+      end
+      block = new_block("mc1");
+      op = load(hit, 8'hFF, 10'h1F0, 0);
+      op.hold = 1;
+      block.add(op);
+      op = store(hit + 32'h8, 8'hFF, random.next(), 10'h1F1, 1);
+      op.hold = 1;
+      block.add(op);
+      block.hold_commit = 1;
+      run(misses);
+      run(block);
+      wait_reads_open(3, 0);
+      tick(50);
+      u_array.release_op(block, 0);
+      u_array.release_op(block, 1);
+      wait_accepted(block, 0, 200);
+      wait_accepted(block, 1, 200);
+      accepted_at = u_array.op_accept_edge(block, 0);
+      while (cycle < accepted_at + offset) begin
+        tick(1);
+      end
+
+      // first flush, and a second dispatch that sends nothing
+      slot = u_array.slot_of(block);
+      foreach (block.ops[i]) begin
+        block.ops[i].hold = 1;
+      end
+      u_array.request_flush(slot, 0);
+      while (block.dispatches < 2) begin
+        tick(1);
+        if (cycle > accepted_at + 200) begin
+          abort("mc1: the block was not dispatched a second time");
+        end
+      end
+      u_array.request_flush(slot, 0);
+      while (block.dispatches < 3) begin
+        tick(1);
+        if (cycle > accepted_at + 400) begin
+          abort("mc1: the block was not dispatched a third time");
+        end
+      end
+
+      // third dispatch, with the store held back
+      third_at = cycle;
+      u_array.release_op(block, 0);
+      tick(20);
+      u_array.release_op(block, 1);
+      block.hold_commit = 0;
+      wait_idle(4000, "mc1 blocks");
+      if (block.commits != 1 || block.dispatches != 3 || u_array.slot_of(block) >= 0) begin
+        fail($sformatf("mc1: the block was dispatched %0d times and committed %0d times", block.dispatches, block.commits));
+      end
+      if (block.ops[1].accepted_at < third_at + 20) begin
+        fail($sformatf("mc1: the store of the third dispatch was accepted at cycle %0d, before it was released", block.ops[1].accepted_at));
+      end
+    end
+    u_l2.interleave = 0;
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 8;
+  endtask
+
+  // A partial store to A drains while a younger load sends the miss for A, whose way a miss to B has taken.
+  task automatic mc2_drain_miss_same_line();
+    u_l2.latency_min = 10;
+    u_l2.latency_max = 10;
+    for (int offset = 0; offset < 14; offset++) begin
+      logic [31:0] a;
+      logic [31:0] b;
+      logic [31:0] c;
+      tb_block     head;
+      tb_block     second;
+      tb_block     later;
+      tb_op        op;
+      int          first;
+      int          writes;
+      a = line_address(1, 50 + offset, 21);
+      c = line_address(1, 50 + offset, 22);
+      b = line_address(1, 50 + offset, 23);
+      warm_lines('{a});
+      warm_lines('{c});
+      head = new_block("mc2 partial store");
+      head.add(store(a + 32'h8, 8'h01, random.next(), 10'h1A8, 0));
+      head.hold_commit = 1;
+      second = new_block("mc2 loads");
+      op = load(b, 8'hFF, 10'h1A9, 1);
+      op.hold = 1;
+      second.add(op);
+      op = load(a + 32'h8, 8'hFF, 10'h1AA, 2);
+      op.hold = 1;
+      second.add(op);
+      run(head);
+      run(second);
+      wait_arrived(head, 200);
+      first = u_l2.accepted.size();
+
+      // the miss to B takes A's way, and the load of A waits for the set's fill
+      u_array.release_op(second, 0);
+      while (u_l2.last_read_line != b[31:6]) begin
+        tick(1);
+      end
+      u_array.release_op(second, 1);
+      tick(8 + offset);
+      head.hold_commit = 0;
+      wait_idle(2000, "mc2 blocks");
+
+      // the line read again after both must hold the store
+      later = new_block("mc2 later");
+      later.add(load(a + 32'h8, 8'hFF, 10'h1AB, 3));
+      later.add(load(a, 8'hFF, 10'h1AC, 0));
+      run(later);
+      wait_idle(2000, "mc2 later loads");
+      writes = 0;
+      for (int i = first; i < u_l2.accepted.size(); i++) begin
+        if (u_l2.accepted[i].write && u_l2.accepted[i].address[31:3] == a[31:3] + 29'd1) begin
+          writes++;
+        end
+      end
+      if (writes != 1 || head.commits != 1 || second.commits != 1 || later.commits != 1) begin
+        fail($sformatf("mc2: L2 took %0d writes of the store to %08x, and the blocks committed %0d, %0d and %0d times",
+                       writes, a + 32'h8, head.commits, second.commits, later.commits));
+      end
+    end
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 8;
+  endtask
+
   task automatic test_directed(int part);
     string name;
     if ($value$plusargs("case=%s", name)) begin
       cases.push_back(name);
     end else if (part != 2) begin
       cases = '{"dr1_two_store_merge", "dr2_dispatch_trained_load", "dr3_overflow_youngest_arrival",
-                "dr4_miss_behind_store", "dr5_one_slice_rate", "dr6_commit_after_last_store", "dr7_reset_open_fills"};
+                "dr4_miss_behind_store", "dr5_one_slice_rate", "dr6_commit_after_last_store", "dr7_reset_open_fills",
+                "mc1_stale_item_two_dispatches", "mc2_drain_miss_same_line"};
     end else begin
       cases = '{"dr8_flush_in_flight_arrival", "dr10_entry_reuse_forward", "dr11_late_store_younger_forward",
                 "dr16_commit_l2_stall", "dr17_held_op_across_flush", "dr18_fill_replaces_draining_way",
@@ -2006,6 +2153,8 @@ module lsq_tb;
         "dr19_double_reset_open_read": dr19_double_reset_open_read();
         "continuation_flush": continuation_flush();
         "miss_between_stores": miss_between_stores();
+        "mc1_stale_item_two_dispatches": mc1_stale_item_two_dispatches();
+        "mc2_drain_miss_same_line": mc2_drain_miss_same_line();
         default: fail($sformatf("unknown case %s", cases[i]));
       endcase
       wait_idle(4000, cases[i]);
