@@ -317,7 +317,7 @@ module lsq_tb;
     base_reads = u_l2.reads_accepted;
   endfunction
 
-  // helpers for programs
+  // program building
   tb_random random;
   int       block_count = 0;
 

@@ -23,7 +23,7 @@ package lsq_tb_pkg;
     $display("NOTE cycle %0d: %s", cycle, message);
   endfunction
 
-  // byte helpers
+  // byte functions
   function automatic logic [63:0] byte_mask(logic [7:0] mask);
     logic [63:0] bits;
     for (int i = 0; i < 8; i++) begin
