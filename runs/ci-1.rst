@@ -24,3 +24,6 @@ east in 2 columns with an 8.01 um channel, 8 of 8 chains with 5,623 scan flops; 
 check's.
 
 The lock check was not applicable in the clone, because the locked limits are not beside it there.
+
+The same command on a fresh clone of commit 8566356, which adds the two directed cases from the
+model check, printed ``10 passed, 0 failed`` after 16 minutes 40 seconds.

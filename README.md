@@ -18,7 +18,7 @@ their abstracts.
 ## Status
 
 The design is **not signed off**. Both levels have been placed at the real clock, and CI passes on a
-clean checkout (`ci-1`). Routing, GDS, the whole sign-off runs, IR drop and flat timing on extracted
+clean checkout (`ci-1`, last on commit 8566356). Routing, GDS, the whole sign-off runs, IR drop and flat timing on extracted
 parasitics are still open, and the RTL is not frozen. The figures below come from the runs named,
 each recorded in `runs/`; the bench figures are from commit d9914c3.
 
