@@ -48,3 +48,8 @@ output_ns = [0.0, 6.5]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[coverage.exclude]]
+module = "lsq_drain"
+text = ["default: begin"]
+reason = "phase_q is reset to READ and every assignment to it names one of the seven phases, so no input brings it to the eighth code that the default arm serves"

@@ -51,3 +51,8 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pin and pass a two-stage synchronizer in their own domain"
+
+[[coverage.exclude]]
+module = "lsq_drain"
+text = ["default: begin"]
+reason = "phase_q is reset to READ and every assignment to it names one of the seven phases, so no input brings it to the eighth code that the default arm serves"

@@ -284,6 +284,9 @@ module lsq_array_model
       string missing;
       missing = "";
       foreach (resident[s].ops[j]) begin
+        if (resident[s].ops[j].absent) begin
+          continue;
+        end
         if (!accepted[s][j]) begin
           missing = {missing, $sformatf(" lsid %0d not accepted;", j)};
         end else if (!resident[s].ops[j].store && !answered[s][j]) begin
@@ -312,7 +315,7 @@ module lsq_array_model
 
   function automatic bit all_accepted(int slot);
     foreach (resident[slot].ops[i]) begin
-      if (!accepted[slot][i]) begin
+      if (!resident[slot].ops[i].absent && !accepted[slot][i]) begin
         return 0;
       end
     end
@@ -321,7 +324,7 @@ module lsq_array_model
 
   function automatic bit all_answered(int slot);
     foreach (resident[slot].ops[i]) begin
-      if (!resident[slot].ops[i].store && !answered[slot][i]) begin
+      if (!resident[slot].ops[i].store && !resident[slot].ops[i].absent && !answered[slot][i]) begin
         return 0;
       end
     end
@@ -442,6 +445,9 @@ module lsq_array_model
     block = resident[slot];
     foreach (block.ops[i]) begin
       logic [28:0] dword;
+      if (block.ops[i].absent) begin
+        continue;
+      end
       dword = block.ops[i].address[31:3];
       value = local_store.exists(dword) ? local_store[dword] : reference_read(dword);
       if (block.ops[i].store) begin
@@ -481,8 +487,8 @@ module lsq_array_model
       end
       return;
     end
-    if (lsid >= resident[slot].ops.size()) begin
-      fail($sformatf("response on port %0d with token %02x, beyond the operations of block %0d", port, token, resident[slot].id));
+    if (lsid >= resident[slot].ops.size() || resident[slot].ops[lsid].absent) begin
+      fail($sformatf("response on port %0d with token %02x, which no operation of block %0d carries", port, token, resident[slot].id));
       return;
     end
     if (resident[slot].ops[lsid].store) begin
@@ -654,12 +660,15 @@ module lsq_array_model
     // from the third dispatch on, stores go first, so that a block cannot livelock on its own timing
     send_order.delete();
     foreach (block.order[i]) begin
+      if (block.ops[block.order[i]].absent) begin
+        continue;
+      end
       if (block.dispatches < 2 || block.ops[block.order[i]].store) begin
         send_order.push_back(block.order[i]);
       end
     end
     foreach (block.order[i]) begin
-      if (block.dispatches >= 2 && !block.ops[block.order[i]].store) begin
+      if (block.dispatches >= 2 && !block.ops[block.order[i]].store && !block.ops[block.order[i]].absent) begin
         send_order.push_back(block.order[i]);
       end
     end
@@ -713,7 +722,7 @@ module lsq_array_model
       state[s] = FREE;
       doomed[s] = 0;
       grace_until[s] = cycle + 2;
-      if (discard) begin
+      if (discard || resident[s].discard_on_flush) begin
         blocks_discarded++;
       end else begin
         again.push_back(resident[s]);

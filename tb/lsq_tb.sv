@@ -341,6 +341,14 @@ module lsq_tb;
     return op;
   endfunction
 
+  // an LSID that the block leaves unused
+  function automatic tb_op gap();
+    tb_op op;
+    op = new(0, 32'd0, 8'hFF, 64'd0, 10'd0, 0);
+    op.absent = 1;
+    return op;
+  endfunction
+
   function automatic logic [31:0] line_address(int slice, int set, int tag);
     return {14'(tag), 6'(set), 2'(slice), 6'b0};
   endfunction
@@ -729,6 +737,28 @@ module lsq_tb;
                            kind == 0 ? "bank" : (kind == 1 ? "one store" : "one store and bank"), u_array.last_latency));
           end
         end
+
+        // served by one store alone, so the bank's miss on its line must not hold it
+        begin
+          tb_block     block;
+          tb_op        op;
+          logic [31:0] address;
+          address = line_address(k, 48 + p, 3) + 32'(8 * random.below(8));
+          block = new_block("latency, line not in the bank");
+          block.add(store(address, 8'hFF, random.next(), 10'h201, p));
+          op = load(address, 8'hFF, 10'(16 * k + p + 8), p);
+          op.hold = 1;
+          block.add(op);
+          run(block);
+          wait_arrived(block, 200);
+          tick(2);
+          u_array.release_op(block, 1);
+          wait_idle(500, "latency load from one store");
+          if (u_array.last_latency > 11) begin
+            fail($sformatf("load from slice %0d on port %0d, served by one store on a line the bank does not hold, took %0d cycles, above the limit of 11",
+                           k, p, u_array.last_latency));
+          end
+        end
       end
     end
     for (int k = 0; k < 4; k++) begin
@@ -890,6 +920,53 @@ module lsq_tb;
     $display("%s: %0d blocks, untrained loads answered at least %0d cycles before their older store", what, count, margin);
   endtask
 
+  // A trained load waits for the store of an older block one, two or four slots back, which is
+  // the oldest store not yet arrived although its LSID is above the load's, in every slot and slice.
+  task automatic dependent_wait_every_slot();
+    for (int back = 1; back <= 4; back *= 2) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          tb_block     older;
+          tb_block     younger;
+          tb_op        op;
+          logic [9:0]  trained;
+          logic [31:0] address;
+          while (u_array.tail != (slot - back + SLOTS) % SLOTS) begin
+            run(new_block("empty"));
+            while (u_array.backlog.size() != 0) begin
+              tick(1);
+            end
+          end
+          older = new_block("older store held back");
+          for (int i = 0; i < BLOCK_OPS - 1; i++) begin
+            older.add(gap());
+          end
+          op = store(line_address((k + 1) % 4, 31, 6), 8'hFF, random.next(), 10'h3FF, 3);
+          op.delay = 30;
+          older.add(op);
+          run(older);
+          for (int i = 1; i < back; i++) begin
+            run(new_block("empty"));
+          end
+          trained = {5'd0, 5'((5 * k + 3) % 32)};
+          address = line_address(k, 20, 6) + 32'(8 * slot);
+          younger = new_block("trained load");
+          op = store(address, 8'hFF, random.next(), 10'h3FF, 1);
+          op.delay = 15;
+          younger.add(op);
+          younger.add(load(address, 8'hFF, trained, 0));
+          run(younger);
+          wait_idle(2000, "trained load behind an older block");
+          expect_violations(younger, 0, "trained load behind an older block");
+          if (younger.ops[1].answered_at <= older.ops[BLOCK_OPS - 1].accepted_at) begin
+            fail($sformatf("trained load in slot %0d of slice %0d answered at cycle %0d, before the store of the block %0d slots older was accepted at %0d",
+                           slot, k, younger.ops[1].answered_at, back, older.ops[BLOCK_OPS - 1].accepted_at));
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic test_predictor();
     logic [31:0] lines [$];
     logic [31:0] address [4];
@@ -961,6 +1038,7 @@ module lsq_tb;
       end
     end
     predictor_sweep("predictor sweep");
+    dependent_wait_every_slot();
 
     // automatic clear after 65,536 cycles
     set_control(32'h3);
@@ -1047,6 +1125,22 @@ module lsq_tb;
       wait_idle(40000, "stride backlog");
     end
     overflow_names_arrival();
+
+    // an overflow names no load, so it trains no predictor bit
+    for (int k = 0; k < 4; k++) begin
+      tb_block block;
+      tb_op    op;
+      block = new_block("hash 0 after overflows");
+      op = store(line_address(k, 57, 9), 8'hFF, random.next(), 10'h3FF, 1);
+      op.delay = 40;
+      block.add(op);
+      block.add(load(line_address(k, 56, 9) + 32'h10, 8'hFF, 10'h000, 0));
+      run(block);
+      wait_idle(2000, "hash 0 after overflows");
+      if (block.ops[1].answered_at >= block.ops[0].accepted_at) begin
+        fail($sformatf("a load with hash 000 in slice %0d waited for an older store after the overflows, as if an overflow had trained it", k));
+      end
+    end
     $display("overflow: %0d overflows, %0d violations, %0d flushes, %0d blocks", u_array.overflow_events,
              u_array.violation_events, u_array.flushes_accepted, u_array.blocks_done);
     if (u_array.overflow_events == 0) begin
@@ -1081,6 +1175,14 @@ module lsq_tb;
     end
   endtask
 
+  // three lines for each set, with tags spread over every tag bit, and tag 0 in set 0
+  function automatic logic [31:0] lru_line(int slice, int set, int choice);
+    if (set == 0 && choice == 0) begin
+      return line_address(slice, 0, 0);
+    end
+    return far_line(slice, set, 3 * (4 * set + slice) + choice + 40);
+  endfunction
+
   // The least recently used way is the victim. Each set sees its own random sequence of three
   // lines, half of them replacing one, and the bench keeps the lines of each set in order of use.
   task automatic lru_victims();
@@ -1095,14 +1197,14 @@ module lsq_tb;
           int          found;
           index = 4 * s + k;
           if (phase < 2) begin
-            line = line_address(k, s, 24 + phase);
+            line = lru_line(k, s, phase);
           end else if (random.chance(50)) begin
             line = held[index][random.below(2)];
           end else begin
-            line = line_address(k, s, 24);
-            for (int t = 24; t < 27; t++) begin
-              if (line_address(k, s, t) != held[index][0] && line_address(k, s, t) != held[index][1]) begin
-                line = line_address(k, s, t);
+            line = lru_line(k, s, 0);
+            for (int t = 0; t < 3; t++) begin
+              if (lru_line(k, s, t) != held[index][0] && lru_line(k, s, t) != held[index][1]) begin
+                line = lru_line(k, s, t);
               end
             end
           end
@@ -2120,6 +2222,169 @@ module lsq_tb;
     u_l2.latency_max = 8;
   endtask
 
+  // One store per block at each LSID in each slot, held back, so that only its own arrival
+  // completes the block's stores.
+  task automatic arrival_every_lsid();
+    fill_to_slot(0);
+    for (int lsid = 0; lsid < BLOCK_OPS; lsid++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        tb_block block;
+        tb_op    op;
+        block = new_block("one store");
+        for (int i = 0; i < lsid; i++) begin
+          block.add(gap());
+        end
+        op = store(line_address(slot % 4, 46, 11) + 32'(8 * (lsid % 8)), random.any_mask(), random.next(), 10'(lsid),
+                   (lsid + slot) % 4);
+        op.delay = 6;
+        block.add(op);
+        run(block);
+      end
+    end
+    wait_idle(20000, "one store per block");
+  endtask
+
+  // A late store violates a load in each queue entry of each slice, and the event carries that
+  // load's token and hash.
+  task automatic violation_every_entry();
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] lines [$];
+      logic [31:0] x;
+      lines.delete();
+      for (int i = 0; i < 4; i++) begin
+        lines.push_back(line_address(k, 36 + i, 10));
+      end
+      x = line_address(k, 40, 10) + 32'h18;
+      lines.push_back(x);
+      warm_lines(lines);
+      for (int entry = 0; entry < LSQ_ENTRIES - 1; entry++) begin
+        tb_block block;
+        tb_op    op;
+        block = new_block("violation in one entry");
+        op = store(x, 8'hFF, random.next(), 10'h3FE, 1);
+        op.delay = entry + 12;
+        block.add(op);
+        for (int i = 0; i < entry; i++) begin
+          block.add(load(lines[i % 4] + 32'(8 * (i / 4)), 8'hFF, 10'h3FD, 0));
+        end
+        block.add(load(x, 8'hFF, 10'(10'h280 + 32 * k + entry), 0));
+        block.discard_on_flush = 1;
+        run(block);
+        wait_idle(2000, "violation in one entry");
+        expect_violations(block, 1, "violation in one entry");
+      end
+    end
+  endtask
+
+  // A store in each queue entry of each slice forwards to a younger load and not to an older
+  // one, while loads of a still younger block hold the entries below it.
+  task automatic forwarding_every_entry();
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] lines [$];
+      logic [31:0] x;
+      lines.delete();
+      for (int i = 0; i < 4; i++) begin
+        lines.push_back(line_address(k, 52 + i, 13));
+      end
+      x = line_address(k, 56, 13) + 32'h20;
+      lines.push_back(x);
+      warm_lines(lines);
+      for (int entry = 0; entry < LSQ_ENTRIES - 2; entry++) begin
+        tb_block older;
+        tb_block middle;
+        tb_block younger;
+        tb_op    op;
+        longint  start;
+        older = new_block("load older than the store");
+        op = load(x, 8'hFF, 10'h3C0, 0);
+        op.hold = 1;
+        older.add(op);
+        middle = new_block("store and a younger load");
+        op = store(x, random.any_mask(), random.next(), 10'h3C1, 1);
+        op.hold = 1;
+        middle.add(op);
+        op = load(x, 8'hFF, 10'h3C2, 2);
+        op.hold = 1;
+        middle.add(op);
+        younger = new_block("entries below the store");
+        for (int i = 0; i < entry; i++) begin
+          younger.add(load(lines[i % 4] + 32'(8 * (i / 4)), 8'hFF, 10'h3C3, 3));
+        end
+        run(older);
+        run(middle);
+        run(younger);
+        start = cycle;
+        while (!(u_array.all_accepted_block(younger) && u_array.all_answered_block(younger))) begin
+          tick(1);
+          if (cycle - start > 500) begin
+            abort("the loads below the store were not answered");
+          end
+        end
+        u_array.release_op(middle, 0);
+        wait_arrived(middle, 200);
+        u_array.release_op(older, 0);
+        u_array.release_op(middle, 1);
+        wait_idle(2000, "forwarding from one entry");
+      end
+    end
+  endtask
+
+  // From an idle design, a port takes four operations before its ready first falls, because
+  // ready is low only while its four-entry ingress queue is full.
+  bit watch_ingress = 0;
+  int ingress_taken [PORTS];
+  int ingress_before_full [PORTS];
+
+  always @(posedge clk) begin
+    if (watch_ingress) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (req_valid[p] && !req_ready[p] && ingress_before_full[p] < 0) begin
+          ingress_before_full[p] = ingress_taken[p];
+        end
+        if (req_valid[p] && req_ready[p]) begin
+          ingress_taken[p]++;
+        end
+      end
+    end
+  end
+
+  task automatic ingress_depth();
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] lines [$];
+      tb_block     block;
+      int          filled;
+      lines.delete();
+      for (int i = 0; i < 4; i++) begin
+        lines.push_back(line_address(k, 26 + i, 12));
+      end
+      warm_lines(lines);
+      block = new_block("all ports to one slice");
+      for (int i = 0; i < BLOCK_OPS; i++) begin
+        block.add(load(lines[i % 4] + 32'(8 * (i / 4)), 8'hFF, 10'(i), i % 4));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        ingress_taken[p] = 0;
+        ingress_before_full[p] = -1;
+      end
+      watch_ingress = 1;
+      run(block);
+      wait_idle(2000, "all ports to one slice");
+      watch_ingress = 0;
+      filled = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (ingress_before_full[p] >= 0) begin
+          filled++;
+          if (ingress_before_full[p] < 4) begin
+            fail($sformatf("port %0d ready fell after %0d operations were taken into its empty ingress queue", p, ingress_before_full[p]));
+          end
+        end
+      end
+      if (filled == 0) begin
+        fail($sformatf("no ingress queue filled with all ports sending to slice %0d", k));
+      end
+    end
+  endtask
+
   task automatic test_directed(int part);
     string name;
     if ($value$plusargs("case=%s", name)) begin
@@ -2127,11 +2392,12 @@ module lsq_tb;
     end else if (part != 2) begin
       cases = '{"dr1_two_store_merge", "dr2_dispatch_trained_load", "dr3_overflow_youngest_arrival",
                 "dr4_miss_behind_store", "dr5_one_slice_rate", "dr6_commit_after_last_store", "dr7_reset_open_fills",
-                "mc1_stale_item_two_dispatches", "mc2_drain_miss_same_line"};
+                "mc1_stale_item_two_dispatches", "mc2_drain_miss_same_line", "arrival_every_lsid", "violation_every_entry"};
     end else begin
       cases = '{"dr8_flush_in_flight_arrival", "dr10_entry_reuse_forward", "dr11_late_store_younger_forward",
                 "dr16_commit_l2_stall", "dr17_held_op_across_flush", "dr18_fill_replaces_draining_way",
-                "dr19_double_reset_open_read", "continuation_flush", "miss_between_stores"};
+                "dr19_double_reset_open_read", "continuation_flush", "miss_between_stores", "ingress_depth",
+                "forwarding_every_entry"};
     end
     set_control(32'h1);
     foreach (cases[i]) begin
@@ -2151,8 +2417,12 @@ module lsq_tb;
         "dr17_held_op_across_flush": dr17_held_op_across_flush();
         "dr18_fill_replaces_draining_way": dr18_fill_replaces_draining_way();
         "dr19_double_reset_open_read": dr19_double_reset_open_read();
+        "arrival_every_lsid": arrival_every_lsid();
+        "violation_every_entry": violation_every_entry();
         "continuation_flush": continuation_flush();
         "miss_between_stores": miss_between_stores();
+        "ingress_depth": ingress_depth();
+        "forwarding_every_entry": forwarding_every_entry();
         "mc1_stale_item_two_dispatches": mc1_stale_item_two_dispatches();
         "mc2_drain_miss_same_line": mc2_drain_miss_same_line();
         default: fail($sformatf("unknown case %s", cases[i]));
