@@ -60,21 +60,84 @@ proc swap_scan_flops {enable_port {skip {}}} {
     puts "scan: [llength $flops] flops swapped for scan flops"
 }
 
+# Removes the tie cell that drove a scan_out port in the RTL, with any buffers between it and the port,
+# once the port has been taken off the net. A buffer left behind would keep driving a net named after
+# the port, and the written netlist would then give the port two drivers.
+proc remove_dead_driver {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        set master [[$driver getMaster] getName]
+        set next NULL
+        if {[string match BUF* $master]} {
+            set next [[$driver findITerm A] getNet]
+        } elseif {![string match TIE* $master]} {
+            return
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+# Returns the clock gate's output net that clocks the flop, or an empty string for a flop on the free
+# clock.
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$net getName]
+        }
+    }
+    return ""
+}
+
 # Stitches the given scan flops into chains first to first + count - 1, by location. The flops are cut
 # into bands of equal count from the south, one band a chain. Each chain runs west along the lower half
 # of its band and back east along the upper half, so it starts and ends near the east edge.
+# The flops behind one clock gate are sorted at their gate's centroid, so that they follow each other in
+# one chain. Their tree is built apart from the free clock's, and a chain that crossed between the two
+# at every step would need a hold buffer at most of its steps.
 proc stitch_scan_chains {flop_names first count} {
     set block [ord::get_db_block]
     set flops {}
+    set sums {}
     foreach name $flop_names {
         set inst [$block findInst $name]
         lassign [$inst getLocation] x y
-        lappend flops [list $inst $x $y]
+        set group [clock_group $inst]
+        lappend flops [list $inst $x $y $group]
+        if {$group ne ""} {
+            dict lappend sums $group [list $x $y]
+        }
     }
-    set flops [lsort -integer -index 2 $flops]
-    set total [llength $flops]
+    set centroids {}
+    dict for {group points} $sums {
+        set sum_x 0
+        set sum_y 0
+        foreach point $points {
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        dict set centroids $group [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    }
+    set keyed {}
+    foreach flop $flops {
+        lassign $flop inst x y group
+        if {$group eq ""} {
+            lappend keyed [list $inst $x $y $group $x]
+        } else {
+            lappend keyed [list $inst {*}[dict get $centroids $group] $group $x]
+        }
+    }
+
+    # lsort is stable, so each later sort keeps a gate's flops together and in order of x
+    set keyed [lsort -integer -index 4 $keyed]
+    set keyed [lsort -index 3 $keyed]
+    set keyed [lsort -integer -index 2 $keyed]
+    set total [llength $keyed]
+    puts "scan: [dict size $centroids] clock gate groups among $total flops"
     for {set chain 0} {$chain < $count} {incr chain} {
-        set band [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+        set band [lrange $keyed [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
         set half [expr {[llength $band] / 2}]
         set west [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
         set east [lsort -integer -index 1 [lrange $band $half end]]
@@ -89,13 +152,7 @@ proc stitch_scan_chains {flop_names first count} {
         set tied [$out getNet]
         $out disconnect
         $out connect $previous
-        if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-            set driver [[lindex [$tied getITerms] 0] getInst]
-            if {[string match TIE* [[$driver getMaster] getName]]} {
-                odb::dbInst_destroy $driver
-                odb::dbNet_destroy $tied
-            }
-        }
+        remove_dead_driver $tied
         puts "scan: chain $port holds [llength $band] flops"
     }
 }

@@ -43,7 +43,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/lsq_slice/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/place_repair.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired 6 ps past the 8 ps of uncertainty, the most that a block's paths were seen to lose in
+# flat timing. At 10 ps the tree step added 5,840 buffers, most of them on scan steps within 10 ps of clean.
+export HOLD_SLACK_MARGIN = 6
 export TNS_END_PERCENT = 100
 
 # clock tree
