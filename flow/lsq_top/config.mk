@@ -15,6 +15,9 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# The stage reports' timing of every path group takes minutes at the top and judges nothing here.
+export SKIP_REPORT_METRICS = 1
+
 # slice and memories
 export MEMORY_LIBS = $(foreach m,fakeram_256x64 fakeram7_64x21 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/lsq_slice.lef
@@ -40,19 +43,37 @@ export POST_FLOORPLAN_TCL = flow/lsq_top/scan_swap.tcl
 # Global placement diverged in the spine with timing-driven and with routability-driven weights (the
 # wire length grew tenfold once the spine's estimated congestion inflated its cells), so the top is
 # placed for wire length alone. Timing is repaired once the cells are legal, and congestion is judged
-# at global route.
-export PLACE_DENSITY = 0.60
+# at global route. The spine's cells fill about a third of it, and they are spread at a density of
+# 0.45. Global routing overflowed at the north pins and beside the keep-out at 0.60 and nearly as much
+# at 0.45, so the cause is the floorplan's track supply there (top-trial-2).
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export MAX_PLACE_STEP_COEF = 1.02
 export POST_GLOBAL_PLACE_TCL = flow/lsq_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/place_repair.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # clock tree
+# The register tree's branches to the L2 and AXI registers at the south edge ran over 100 um, and a leaf
+# at their end took 104 ps at FF. Buffers every 50 um keep the slew on those branches down.
+export CTS_BUF_DISTANCE = 50
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/common/post_cts.tcl
+export POST_CTS_TCL = flow/lsq_top/clock.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The spine's global route still overflows beside the keep-out and at the north pins. The router keeps
+# the overflowed guides, so that detailed routing runs and its violations are counted, and the detailed
+# router stops after a fixed number of passes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 4
+
+# finish
+# The slices' layout comes from their own final GDS, and the memories inside them have none.
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# The drop analysis of the final report needs the M8 and M9 resistances.
+export PRE_FINAL_REPORT_TCL = flow/lsq_top/setup.tcl
