@@ -18,13 +18,15 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
 FLOW_WORK ?= build/flow
 SLICE_WORK = $(FLOW_WORK)/lsq_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/lsq_slice/base
+SLICE_ECO = $(SLICE_WORK)/results/asap7/lsq_slice/eco
 SLICE_MODEL = $(ORFS) DESIGN_CONFIG=flow/lsq_slice/config.mk WORK_HOME=$(SLICE_WORK) \
 	LSQ_SDC=constraints/lsq_slice.func.sdc
 SLICE = $(SLICE_MODEL) LSQ_FLOW=1
 
-# the slice's views are written from SLICE_VIEW_STAGE
-SLICE_VIEW_STAGE ?= 6_final
+# the slice's views are written from SLICE_VIEW_STAGE: final, 4_cts or 3_place
+SLICE_VIEW_STAGE ?= final
 SLICE_VIEW_CLOCK_TREE = $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),0,1)
+SLICE_VIEW_DATABASE = $(if $(filter final,$(SLICE_VIEW_STAGE)),$(SLICE_WORK)/final.odb,$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb)
 SLICE_VIEWS = $(SLICE_WORK)/views
 VIEW_NAMES = lsq_slice_slow.lib lsq_slice_fast.lib lsq_slice_typical.lib lsq_slice.lef
 SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/,$(VIEW_NAMES))
@@ -35,8 +37,9 @@ COMMITTED_VIEW_FILES = $(addprefix $(COMMITTED_VIEWS)/,$(VIEW_NAMES))
 
 TOP_WORK = $(FLOW_WORK)/lsq_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/lsq_top/base
+TOP_ECO = $(TOP_WORK)/results/asap7/lsq_top/eco
 TOP = $(ORFS) DESIGN_CONFIG=flow/lsq_top/config.mk WORK_HOME=$(TOP_WORK) \
-	LSQ_SDC=constraints/lsq_top.func.sdc SLICE_VIEWS=$(COMMITTED_VIEWS) LSQ_FLOW=1
+	LSQ_SDC=constraints/lsq_top.func.sdc SLICE_VIEWS=$(COMMITTED_VIEWS) SLICE_GDS=$(SLICE_WORK)/final.gds LSQ_FLOW=1
 
 # stage stamps
 # Every stage depends on a stamp that holds a hash of its inputs' content, the previous stage's stamp and
@@ -52,8 +55,8 @@ endef
 
 FORCE:
 
-.PHONY: all slice top slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-finish \
-	slice-views publish-views top-synth top-floorplan top-place top-cts top-route top-finish \
+.PHONY: all slice top slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-finish slice-eco \
+	slice-views publish-views top-synth top-floorplan top-place top-cts top-route top-finish top-eco \
 	check check-ci check-cases ci model bench signoff FORCE
 
 all: slice top
@@ -68,9 +71,10 @@ slice-gp: $(SLICE_RESULTS)/3_3_place_gp.odb
 slice-place: $(SLICE_RESULTS)/3_place.odb
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 slice-route: $(SLICE_RESULTS)/5_route.odb
-slice-finish: $(SLICE_WORK)/final.odb
+slice-finish: $(SLICE_RESULTS)/6_final.odb
+slice-eco: $(SLICE_WORK)/final.odb
 slice-views: $(SLICE_VIEW_FILES)
-slice: slice-finish slice-views
+slice: slice-eco slice-views
 
 $(STAMPS)/slice_synth: FORCE
 	$(call stamp,$(RTL_FILES) constraints/lsq_slice.func.sdc constraints/lsq_slice.budget.tcl \
@@ -95,7 +99,10 @@ $(STAMPS)/slice_route: $(STAMPS)/slice_cts FORCE
 $(STAMPS)/slice_finish: $(STAMPS)/slice_route FORCE
 	$(call stamp,$(STAMPS)/slice_route)
 
-SLICE_VIEW_SOURCE = $(STAMPS)/slice_$(if $(filter 3_place,$(SLICE_VIEW_STAGE)),place,finish)
+$(STAMPS)/slice_eco: $(STAMPS)/slice_finish FORCE
+	$(call stamp,$(STAMPS)/slice_finish flow/lsq_slice/eco.tcl flow/common/eco.tcl)
+
+SLICE_VIEW_SOURCE = $(STAMPS)/slice_$(if $(filter 3_place,$(SLICE_VIEW_STAGE)),place,$(if $(filter 4_cts,$(SLICE_VIEW_STAGE)),cts,eco))
 
 $(STAMPS)/slice_views: $(SLICE_VIEW_SOURCE) FORCE
 	$(call stamp,$(SLICE_VIEW_SOURCE) flow/common/views.tcl,$(SLICE_VIEW_STAGE))
@@ -123,14 +130,20 @@ $(SLICE_RESULTS)/5_route.odb: $(STAMPS)/slice_route | $(SLICE_RESULTS)/4_cts.odb
 $(SLICE_RESULTS)/6_final.odb: $(STAMPS)/slice_finish | $(SLICE_RESULTS)/5_route.odb
 	$(SLICE) do-finish
 
-$(SLICE_WORK)/final.odb: $(SLICE_RESULTS)/6_final.odb
-	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_WORK)/final.odb
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
+# The ECO stage repairs what the routed database still misses, as a script on that database, and the
+# final report and GDS are made again from its result.
+$(SLICE_ECO)/6_final.odb: $(STAMPS)/slice_eco | $(SLICE_RESULTS)/6_final.odb
+	$(SLICE) ECO_RESULTS=$(SLICE_ECO) RUN_LOG_NAME_STEM=7_eco run RUN_SCRIPT=flow/lsq_slice/eco.tcl
+	test -s $(SLICE_ECO)/6_1_fill.odb
+	$(SLICE) FLOW_VARIANT=eco do-6_report do-gds
+
+$(SLICE_WORK)/final.odb: $(SLICE_ECO)/6_final.odb
+	for file in odb gds v spef sdc; do cp $(SLICE_ECO)/6_final.$$file $(SLICE_WORK)/final.$$file; done
 
 # slice views for the top level, one corner a session
-$(SLICE_VIEWS)/lsq_slice_%.lib: $(STAMPS)/slice_views | $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
+$(SLICE_VIEWS)/lsq_slice_%.lib: $(STAMPS)/slice_views | $(SLICE_VIEW_DATABASE)
 	mkdir -p $(SLICE_VIEWS)
-	$(SLICE_MODEL) VIEW_CORNER=$* VIEW_DATABASE=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb \
+	$(SLICE_MODEL) VIEW_CORNER=$* VIEW_DATABASE=$(SLICE_VIEW_DATABASE) \
 		VIEW_CLOCK_TREE=$(SLICE_VIEW_CLOCK_TREE) VIEW_DIR=$(SLICE_VIEWS) \
 		RUN_LOG_NAME_STEM=views_$* run RUN_SCRIPT=flow/common/views.tcl
 	test -s $@
@@ -148,8 +161,9 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-finish: $(TOP_WORK)/final.odb
-top: top-finish
+top-finish: $(TOP_RESULTS)/6_final.odb
+top-eco: $(TOP_WORK)/final.odb
+top: top-eco
 
 $(STAMPS)/top_synth: FORCE
 	$(call stamp,$(filter-out rtl/lsq_slice.sv,$(RTL_FILES)) constraints/lsq_top.func.sdc flow/lsq_top/config.mk flow/lsq_top/setup.tcl \
@@ -163,13 +177,16 @@ $(STAMPS)/top_place: $(STAMPS)/top_floorplan FORCE
 	$(call stamp,$(STAMPS)/top_floorplan flow/lsq_top/scan_stitch.tcl flow/common/place_repair.tcl)
 
 $(STAMPS)/top_cts: $(STAMPS)/top_place FORCE
-	$(call stamp,$(STAMPS)/top_place flow/common/post_cts.tcl)
+	$(call stamp,$(STAMPS)/top_place flow/lsq_top/clock.tcl flow/common/post_cts.tcl)
 
 $(STAMPS)/top_route: $(STAMPS)/top_cts FORCE
 	$(call stamp,$(STAMPS)/top_cts)
 
 $(STAMPS)/top_finish: $(STAMPS)/top_route FORCE
 	$(call stamp,$(STAMPS)/top_route)
+
+$(STAMPS)/top_eco: $(STAMPS)/top_finish FORCE
+	$(call stamp,$(STAMPS)/top_finish flow/lsq_top/eco.tcl flow/common/eco.tcl)
 
 $(TOP_RESULTS)/1_synth.odb: $(STAMPS)/top_synth | build
 	$(TOP) clean_synth
@@ -191,9 +208,13 @@ $(TOP_RESULTS)/5_route.odb: $(STAMPS)/top_route | $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/6_final.odb: $(STAMPS)/top_finish | $(TOP_RESULTS)/5_route.odb
 	$(TOP) do-finish
 
-$(TOP_WORK)/final.odb: $(TOP_RESULTS)/6_final.odb
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+$(TOP_ECO)/6_final.odb: $(STAMPS)/top_eco | $(TOP_RESULTS)/6_final.odb
+	$(TOP) ECO_RESULTS=$(TOP_ECO) RUN_LOG_NAME_STEM=7_eco run RUN_SCRIPT=flow/lsq_top/eco.tcl
+	test -s $(TOP_ECO)/6_1_fill.odb
+	$(TOP) FLOW_VARIANT=eco do-6_report do-gds
+
+$(TOP_WORK)/final.odb: $(TOP_ECO)/6_final.odb
+	for file in odb gds v spef sdc; do cp $(TOP_ECO)/6_final.$$file $(TOP_WORK)/final.$$file; done
 
 # floorplan and scan targets
 CHECK = openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl
@@ -238,6 +259,15 @@ model:
 bench:
 	signoff run signoff/lsq_top.toml --only design,bench
 
+# Sign-off of both levels, then the project's own checks on the final databases. Every step runs, and
+# the target fails when any of them fails.
 signoff: slice top
-	signoff run signoff/lsq_slice.toml
-	signoff run signoff/lsq_top.toml
+	status=0; \
+	signoff run signoff/lsq_slice.toml || status=1; \
+	signoff run signoff/lsq_top.toml || status=1; \
+	for mode in func shift; do for corner in SS FF; do \
+		$(MAKE) --no-print-directory check-flat-timing FLAT_MODE=$$mode FLAT_CORNER=$$corner || status=1; \
+	done; done; \
+	$(MAKE) --no-print-directory check-scan-shift check-layout CHECKS_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory check-reset-x || status=1; \
+	exit $$status

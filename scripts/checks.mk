@@ -4,10 +4,10 @@ CHECKS_TOP_RESULTS = build/flow/lsq_top/results/asap7/lsq_top/base
 CHECKS_OPENROAD = openroad -threads 1 -no_init -exit
 CHECKS_STA = sta -threads 1 -no_init -exit
 
-# database stage for the layout figures and the scan shift (3_place, 4_cts, 5_route or 6_final)
+# database stage for the layout figures and the scan shift (3_place, 4_cts, 5_route, or final after the ECO)
 CHECKS_STAGE ?= 3_place
-CHECKS_SLICE_DB = $(CHECKS_SLICE_RESULTS)/$(CHECKS_STAGE).odb
-CHECKS_TOP_DB = $(CHECKS_TOP_RESULTS)/$(CHECKS_STAGE).odb
+CHECKS_SLICE_DB = $(if $(filter final,$(CHECKS_STAGE)),build/flow/lsq_slice/final.odb,$(CHECKS_SLICE_RESULTS)/$(CHECKS_STAGE).odb)
+CHECKS_TOP_DB = $(if $(filter final,$(CHECKS_STAGE)),build/flow/lsq_top/final.odb,$(CHECKS_TOP_RESULTS)/$(CHECKS_STAGE).odb)
 
 # flat timing, one mode and corner a session
 FLAT_MODE ?= func

@@ -16,12 +16,10 @@ proc stop {message} {
 
 set mode [setting MODE func]
 set corner [setting CORNER SS]
-set slice_results build/flow/lsq_slice/results/asap7/lsq_slice/base
-set top_results build/flow/lsq_top/results/asap7/lsq_top/base
-set slice_netlist [setting SLICE_NETLIST $slice_results/6_final.v]
-set top_netlist [setting TOP_NETLIST $top_results/6_final.v]
-set slice_spef [setting SLICE_SPEF $slice_results/6_final.spef]
-set top_spef [setting TOP_SPEF $top_results/6_final.spef]
+set slice_netlist [setting SLICE_NETLIST build/flow/lsq_slice/final.v]
+set top_netlist [setting TOP_NETLIST build/flow/lsq_top/final.v]
+set slice_spef [setting SLICE_SPEF build/flow/lsq_slice/final.spef]
+set top_spef [setting TOP_SPEF build/flow/lsq_top/final.spef]
 set sdc [setting SDC constraints/lsq_top.$mode.sdc]
 set out [setting OUT build/checks/flat_timing_${mode}_$corner.txt]
 set with_spef [expr {[setting NO_SPEF 0] ne "1"}]

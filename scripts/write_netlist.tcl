@@ -15,5 +15,7 @@ if {[info exists ::env(SPEF)]} {
         read_liberty $file
     }
     source [platform_dir]/setRC.tcl
+    # clock wires as both levels' flows estimate them
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement -spef_file $::env(SPEF)
 }

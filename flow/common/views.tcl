@@ -15,7 +15,14 @@ source $::env(LAYER_PARASITICS_FILE)
 set ::writing_views 1
 set ::clock_tree_built $::env(VIEW_CLOCK_TREE)
 read_sdc $::env(LSQ_SDC)
-estimate_parasitics -placement
+
+# the routed slice is read with its extracted wires, a placed one with the placer's estimate
+set spef [file rootname $::env(VIEW_DATABASE)].spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "typical"} {

@@ -1,0 +1,86 @@
+# Timing ECO on a routed level, run by flow/LEVEL/eco.tcl with ECO_HOLD_MARGIN and ECO_SETUP_MARGIN set.
+# Reads the final database with its extracted wires at both corners, repairs what is left, legalizes only
+# the new and resized cells, reroutes their nets and writes the database that the final report starts
+# from, in the results folder named by ECO_RESULTS.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set ::clock_tree_built 1
+read_sdc $::env(LSQ_SDC)
+set_propagated_clock [all_clocks]
+set spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+
+proc report_slack {label} {
+    puts [format "eco %s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" $label \
+        [worst_slack -max] [worst_slack -min] [total_negative_slack -max]]
+}
+report_slack before
+
+# A database that already meets both margins is passed on as it is, with its fill and routing.
+set clean [expr {[worst_slack -min] >= $::env(ECO_HOLD_MARGIN) && [worst_slack -max] >= $::env(ECO_SETUP_MARGIN)}]
+if {$clean} {
+    puts "eco: nothing to repair"
+} else {
+    # cells before repair
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    set_dont_use $::env(DONT_USE_CELLS)
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+
+    # Only new and resized cells move. The rest are locked through legalization and released after it.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # nets of changed cells
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set changed [$net getName] $net
+                }
+            }
+        }
+    }
+    puts "eco: [dict size $changed] nets of new, resized or moved cells rerouted"
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    if {[check_antennas]} {
+        repair_antennas
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+}
+
+file mkdir $::env(ECO_RESULTS)
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc

@@ -1,0 +1,4 @@
+# last fixes on the routed top level
+set ::env(ECO_HOLD_MARGIN) 2
+set ::env(ECO_SETUP_MARGIN) 0
+source flow/common/eco.tcl
