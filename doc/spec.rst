@@ -759,7 +759,9 @@ gets its clock at the boundary and the two domains are synchronous. Paths
 between them are timed, not synchronized. Only the AXI registers in the spine
 are on ``axi_clk``, and the slices have ``clk`` only. The ``axi_clk`` tree is
 given the insertion delay of the ``clk`` tree, so that the paths between the
-domains need no hold buffers for tree skew.
+domains need no hold buffers for tree skew. The flow adds buffers at the root
+of the ``axi_clk`` tree until its mean arrival at the spine's registers is
+within 10 ps of that of ``clk``.
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
 active low and asynchronous at the pin. Each passes a two-stage ``lsq_sync``
@@ -788,7 +790,10 @@ RTL agree. The spine has 6 chains on ``clk`` and 2 chains of its own for the
 AXI-domain flip-flops, and every chain reaches a top-level port. In ``shift``
 both clock ports carry the 100 MHz scan clock, ``scan_en`` and ``test_mode``
 are 1, and every ``lsq_clock_gate`` passes the clock through its test enable,
-which is driven from ``test_mode``.
+which is driven from ``test_mode``. Each chain takes the flip-flops of one
+band of its level in order of location, and the flip-flops behind one clock
+gate follow each other in it, so that a chain steps between the free tree and
+a gated branch only where such a group begins or ends.
 
 Memories
 ========
@@ -888,7 +893,11 @@ their drops add: 1% in the slice and 2% at the top. The analysis takes 1.5 mW
 for each 256x64 macro and 0.5 mW for each smaller one, 7.5 mW a slice. The top
 is fed on M9 at VDD and VSS bumps in a checkerboard, on a 40 um grid centred on
 the die (columns at 20, 60, 100 and 140 um either side of the centre, rows at
-the centre and 40 and 80 um either side).
+the centre and 40 and 80 um either side). The south-west bump is VDD, and the
+nets alternate along every row and column, 20 bumps each. Each pad is 16 um
+wide. The M9 straps stand in VSS and VDD pairs every 20 um, so that one pair
+lies under every column, with the VDD strap 1 um east of the column and the VSS
+strap 1 um west of it.
 
 Timing budgets
 ==============
@@ -1127,6 +1136,28 @@ write stream against global token order. Its L2 model is not reset by
 reference model are written from this specification and the interface by
 someone other than the RTL's author.
 
+The sign-off mutant draw leaves three mutants alive, and no test at the
+register-transfer level can kill them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why it survives
+   * - reset of ``wait_fill_q`` lost in ``lsq_queue``
+     - the bit reaches the rest of the design only through ``ready_q`` of a
+       valid entry, and both bits are written afresh whenever an entry is
+       allocated, while ``valid_q`` still resets
+   * - clock of one request buffer entry's clock gate inverted
+     - the entry's inputs come from rising-edge registers only, so the value
+       caught half a cycle early is the same, and the entry is never read in
+       the cycle it is written (6 request credits, 6 entries); only timed
+       gate-level simulation would show it
+   * - bit 29 of the ``FLUSHES`` counter stuck at 0
+     - the counter can only be cleared, so it takes 2 to the 29th flushes,
+       about 4.8 x 10^9 cycles
+
 Model check
 ===========
 
@@ -1151,7 +1182,8 @@ case of the testbench.
 RTL freeze
 ==========
 
-The RTL is not frozen yet. Until it is, ports, parameters and budgets may
-still change, and a change to the architecture is reviewed as the plan was.
-At freeze the outline joins the locked limits and coverage is added to the
-checks run on every landing.
+The RTL is frozen at commit 2c52b51, the last change under ``rtl/``, which
+every layout run from the first full pass on is built from. Coverage is part
+of the checks run on every landing. A later change to the RTL needs a reason
+from a report, a review finding or a failing test, and a change to the
+architecture is reviewed as the plan was.

@@ -55,6 +55,7 @@ module lsq_l2_model
   int     reads_accepted;
   int     writes_accepted;
   int     number_at_reset_end;
+  longint filled_at [logic [25:0]];
   longint last_read_edge;
   logic [25:0] last_read_line;
 
@@ -280,6 +281,9 @@ module lsq_l2_model
       index = find_read(offer_number);
       reads[index].beat++;
       if (reads[index].beat == 8) begin
+        if (reads[index].number >= number_at_reset_end) begin
+          filled_at[reads[index].line] = cycle;
+        end
         reads.delete(index);
       end
       offer = 0;

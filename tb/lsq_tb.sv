@@ -1731,23 +1731,33 @@ module lsq_tb;
   endtask
 
   task automatic dr7_reset_open_fills();
+    tb_block earlier;
+    tb_block later;
     tb_block block;
     u_l2.latency_min = 40;
     u_l2.latency_max = 40;
-    block = new_block("dr7 before reset");
-    block.add(load(line_address(0, 3, 12), 8'hFF, 10'h0A0, 0));
-    block.add(load(line_address(0, 4, 12), 8'hFF, 10'h0A1, 1));
-    run(block);
+    earlier = new_block("dr7 before reset");
+    earlier.add(load(line_address(0, 3, 12), 8'hFF, 10'h0A0, 0));
+    earlier.add(load(line_address(0, 4, 12), 8'hFF, 10'h0A1, 1));
+    run(earlier);
     while (u_l2.reads_open() < 2) begin
       tick(1);
     end
     tick(3);
+
+    // both loads wait for their fills in slice 0 when the reset takes hold, and a probe reaches slice 0 at the first ready edge
+    u_array.probe_after_reset = 1;
     core_reset(8);
-    block = new_block("dr7 after reset");
-    block.add(load(line_address(0, 5, 12), 8'hFF, 10'h0A2, 0));
-    block.add(load(line_address(0, 6, 12) + 32'h10, 8'h0F, 10'h0A3, 1));
-    run(block);
+    u_l2.filled_at.delete();
+    later = new_block("dr7 after reset");
+    later.add(load(line_address(0, 5, 12), 8'hFF, 10'h0A2, 0));
+    later.add(load(line_address(0, 6, 12) + 32'h10, 8'h0F, 10'h0A3, 1));
+    run(later);
     wait_idle(4000, "dr7 blocks");
+    u_array.probe_after_reset = 0;
+    dr7_check_fill_wait(earlier);
+    dr7_check_fill_wait(later);
+
     u_l2.latency_min = 4;
     u_l2.latency_max = 8;
     block = new_block("dr7 again");
@@ -1756,6 +1766,29 @@ module lsq_tb;
     end
     run(block);
     wait_idle(4000, "dr7 loads again");
+  endtask
+
+  // The fills open at the reset are dropped, so every load after it misses and is answered from a fill of
+  // its own line read after the reset. From that fill's last beat it takes the 10-cycle replay path, and its
+  // bank lookup can wait behind the eight beats of the next fill, which take the bank first.
+  localparam int FILL_TO_ANSWER = 18;
+
+  task automatic dr7_check_fill_wait(tb_block block);
+    foreach (block.ops[i]) begin
+      logic [25:0] line;
+      longint      took;
+      line = block.ops[i].address[31:6];
+      if (!u_l2.filled_at.exists(line)) begin
+        fail($sformatf("%s: line %08x was not read from L2 after the core reset", block.name, {line, 6'b0}));
+      end else begin
+        took = block.ops[i].answered_at - u_l2.filled_at[line];
+        $display("%s: load %0d answered %0d cycles after its fill", block.name, i, took);
+        if (took < 1 || took > FILL_TO_ANSWER) begin
+          fail($sformatf("%s: load %0d of line %08x answered at cycle %0d, %0d cycles from the last beat of its fill, outside 1 to %0d",
+                         block.name, i, {line, 6'b0}, block.ops[i].answered_at, took, FILL_TO_ANSWER));
+        end
+      end
+    end
   endtask
 
   task automatic dr8_flush_in_flight_arrival();
