@@ -70,3 +70,53 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - 33,906 of its own
      - 370.1 x 229.2 um
+   * - ``slice-run-2``
+     - ``lsq_slice``
+     - clock tree
+     - +3.7 after repair (-133.8 before)
+     - 0.0
+     - +6.0 (1,727 hold buffers)
+     - not run
+     - not run
+     - 35,079
+     - 51.4%
+   * - ``slice-run-2``
+     - ``lsq_slice``
+     - global route, detailed route stopped in its third pass
+     - +2.3 at global route
+     - 0.0
+     - +6.05 at global route (419 more hold buffers)
+     - 0 tiles
+     - 7,427 router violations, third pass stopped
+     - about 35,500
+     - 51.4% (after the tree)
+   * - ``top-trial-2``
+     - ``lsq_top``
+     - clock tree against the slice's tree views
+     - +0.2 after repair
+     - 0.0
+     - +5.0 (4,118 hold buffers)
+     - not run
+     - not run
+     - 41,581 of its own, and 4 slices
+     - 39.3% of the spine's free area
+   * - ``top-trial-2``
+     - ``lsq_top``
+     - global route, stopped in its extra passes
+     - not read
+     - not read
+     - not read
+     - 10,351 tiles over capacity, total 67,926 (fifth pass)
+     - not run
+     - 41,581 of its own
+     - 370.1 x 229.2 um
+   * - ``flat-cts-1``
+     - both, flat
+     - clock trees of both levels, placement parasitics
+     - -63.1 (inside the slices); boundary at least +299.8
+     - -5.46
+     - -41.1 at the top's inputs; -12.5 slice to spine
+     - not run
+     - not run
+     - about 182,000
+     - 370.1 x 229.2 um

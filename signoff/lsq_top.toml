@@ -16,6 +16,55 @@ sdc = ["constraints/lsq_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/lsq_top.shift.sdc"]
 
+
+# bumps on the 40 um grid of the specification, VDD at the south-west corner bump and alternating from it,
+# each fed at three points along its strap under the 16 um pad
+[power]
+sources.VDD = [
+    ["M9", 46.031, 28.615], ["M9", 46.031, 34.615], ["M9", 46.031, 40.615],
+    ["M9", 46.031, 108.615], ["M9", 46.031, 114.615], ["M9", 46.031, 120.615],
+    ["M9", 46.031, 188.615], ["M9", 46.031, 194.615], ["M9", 46.031, 200.615],
+    ["M9", 86.031, 68.615], ["M9", 86.031, 74.615], ["M9", 86.031, 80.615],
+    ["M9", 86.031, 148.615], ["M9", 86.031, 154.615], ["M9", 86.031, 160.615],
+    ["M9", 126.031, 28.615], ["M9", 126.031, 34.615], ["M9", 126.031, 40.615],
+    ["M9", 126.031, 108.615], ["M9", 126.031, 114.615], ["M9", 126.031, 120.615],
+    ["M9", 126.031, 188.615], ["M9", 126.031, 194.615], ["M9", 126.031, 200.615],
+    ["M9", 166.031, 68.615], ["M9", 166.031, 74.615], ["M9", 166.031, 80.615],
+    ["M9", 166.031, 148.615], ["M9", 166.031, 154.615], ["M9", 166.031, 160.615],
+    ["M9", 206.031, 28.615], ["M9", 206.031, 34.615], ["M9", 206.031, 40.615],
+    ["M9", 206.031, 108.615], ["M9", 206.031, 114.615], ["M9", 206.031, 120.615],
+    ["M9", 206.031, 188.615], ["M9", 206.031, 194.615], ["M9", 206.031, 200.615],
+    ["M9", 246.031, 68.615], ["M9", 246.031, 74.615], ["M9", 246.031, 80.615],
+    ["M9", 246.031, 148.615], ["M9", 246.031, 154.615], ["M9", 246.031, 160.615],
+    ["M9", 286.031, 28.615], ["M9", 286.031, 34.615], ["M9", 286.031, 40.615],
+    ["M9", 286.031, 108.615], ["M9", 286.031, 114.615], ["M9", 286.031, 120.615],
+    ["M9", 286.031, 188.615], ["M9", 286.031, 194.615], ["M9", 286.031, 200.615],
+    ["M9", 326.031, 68.615], ["M9", 326.031, 74.615], ["M9", 326.031, 80.615],
+    ["M9", 326.031, 148.615], ["M9", 326.031, 154.615], ["M9", 326.031, 160.615],
+]
+sources.VSS = [
+    ["M9", 44.031, 68.615], ["M9", 44.031, 74.615], ["M9", 44.031, 80.615],
+    ["M9", 44.031, 148.615], ["M9", 44.031, 154.615], ["M9", 44.031, 160.615],
+    ["M9", 84.031, 28.615], ["M9", 84.031, 34.615], ["M9", 84.031, 40.615],
+    ["M9", 84.031, 108.615], ["M9", 84.031, 114.615], ["M9", 84.031, 120.615],
+    ["M9", 84.031, 188.615], ["M9", 84.031, 194.615], ["M9", 84.031, 200.615],
+    ["M9", 124.031, 68.615], ["M9", 124.031, 74.615], ["M9", 124.031, 80.615],
+    ["M9", 124.031, 148.615], ["M9", 124.031, 154.615], ["M9", 124.031, 160.615],
+    ["M9", 164.031, 28.615], ["M9", 164.031, 34.615], ["M9", 164.031, 40.615],
+    ["M9", 164.031, 108.615], ["M9", 164.031, 114.615], ["M9", 164.031, 120.615],
+    ["M9", 164.031, 188.615], ["M9", 164.031, 194.615], ["M9", 164.031, 200.615],
+    ["M9", 204.031, 68.615], ["M9", 204.031, 74.615], ["M9", 204.031, 80.615],
+    ["M9", 204.031, 148.615], ["M9", 204.031, 154.615], ["M9", 204.031, 160.615],
+    ["M9", 244.031, 28.615], ["M9", 244.031, 34.615], ["M9", 244.031, 40.615],
+    ["M9", 244.031, 108.615], ["M9", 244.031, 114.615], ["M9", 244.031, 120.615],
+    ["M9", 244.031, 188.615], ["M9", 244.031, 194.615], ["M9", 244.031, 200.615],
+    ["M9", 284.031, 68.615], ["M9", 284.031, 74.615], ["M9", 284.031, 80.615],
+    ["M9", 284.031, 148.615], ["M9", 284.031, 154.615], ["M9", 284.031, 160.615],
+    ["M9", 324.031, 28.615], ["M9", 324.031, 34.615], ["M9", 324.031, 40.615],
+    ["M9", 324.031, 108.615], ["M9", 324.031, 114.615], ["M9", 324.031, 120.615],
+    ["M9", 324.031, 188.615], ["M9", 324.031, 194.615], ["M9", 324.031, 200.615],
+]
+
 [[macro]]
 name = "fakeram_256x64"
 

@@ -17,34 +17,42 @@ their abstracts.
 
 ## Status
 
-The design is **not signed off**. Both levels have been placed at the real clock, and CI passes on a
-clean checkout (`ci-1`, last on commit 8566356). Routing, GDS, the whole sign-off runs, IR drop and flat timing on extracted
-parasitics are still open, and the RTL is not frozen. The figures below come from the runs named,
-each recorded in `runs/`; the bench figures are from commit d9914c3.
+The design is **not signed off**. No level has a routed database yet. The slice has been through its
+clock tree and a clean global route, and its detailed route is still too slow; the top level has
+been through its clock tree, and its global route overflows beside the monitor keep-out and at the
+north pins (`top-trial-2`), which calls for a change to the floorplan. The RTL is frozen at commit
+2c52b51. The figures below come from the runs named, each recorded in `runs/`. Timing before routing
+rests on the placer's parasitic estimate and the memories' typical-only views, so it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | slice: +3.5 ps at global placement; 0.0 ps after repair at detailed placement and -0.9 ps after the clock tree on an earlier RTL; top: 0.0 ps after repair at placement | `slice-ci-1`, `slice-trial-1`, `top-trial-1` |
-| hold at FF | 0 ps | slice +9.6 ps after the clock tree; top not yet valid | `slice-trial-1` |
-| load throughput, random cache hits on four ports | at least 2.4 a cycle | 2.734 | `ci-1`, bench `test=workload` |
-| cache-hit load latency, farthest slice | at most 11 cycles | 7 | `ci-1`, bench `test=latency` |
-| arrival stage in one cycle | one cycle | one cycle by construction; the worst placed path ends there | `slice-trial-1` |
-| slice utilisation | 53% | 48.3% placed, 53.3% after the clock tree, on 150.0 x 110.6 um | `slice-ci-1`, `slice-trial-1` |
-| outline ratio | about 1.6:1 | 370.1 x 229.2 um, 1.61:1 | `top-ci-1` |
-| channels | at most 10 um | 7.85 um between north and south slices | `top-ci-1` |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | slice +2.3 ps at global route; spine +0.2 ps after the clock tree; flat, with both clock trees and placement parasitics, -63.1 ps inside a slice and at least +299.8 ps on every spine-to-slice and slice-to-spine path | `slice-run-2`, `top-trial-2`, `flat-cts-1` |
+| hold at FF | 0 ps | slice +6.05 ps at global route; spine +5.0 ps after the clock tree; flat -41.1 ps at the north inputs, -12.5 ps on slice-to-spine paths into the store tracker, at least +96.1 ps spine to slice | `slice-run-2`, `top-trial-2`, `flat-cts-1` |
+| load throughput, random cache hits on four ports | at least 2.4 a cycle | 2.734 | bench `test=workload` |
+| cache-hit load latency, farthest slice | at most 11 cycles | 7 | bench `test=latency` |
+| arrival stage in one cycle | one cycle | one cycle by construction; the worst slice paths end there | `slice-run-2` |
+| slice utilisation | 53% | 51.4% after the clock tree, on 150.0 x 110.6 um | `slice-run-2` |
+| outline ratio | about 1.6:1 | 370.1 x 229.2 um, 1.61:1 | `top-trial-2` |
+| channels | at most 10 um | 7.85 um between north and south slices | `top-trial-2` |
 | pins on the spine-facing edge only | slice east edge | 507 of 507 on the east edge, M4 and M6 | `ci-1` |
-| monitor keep-out | no cells, no M1 to M5 | 0 cells over the 29 x 29 um box; placement and routing blockages in place | `top-trial-1`, `ci-1` |
-| SLVT share | at most 25% | 0.7% of slice cells, 0.3% of spine cells | `slice-trial-1`, `top-trial-1` |
+| monitor keep-out | no cells, no M1 to M5 | 0 cells over the 29 x 29 um box; placement and routing blockages in place | `top-trial-2` |
+| SLVT share | at most 25% | 0.6% of slice cells, 1.0% of spine cells | `slice-run-2`, `top-trial-2` |
 | static IR drop | 3% per rail (1% slice, 2% top) | not measured | open |
-| cells, placed | about 110,000 | about 190,000 estimated (slice 38,972 after the clock tree, spine 35,535 placed) | `slice-trial-1`, `top-trial-1` |
+| cells | about 110,000 | about 182,000 after the clock trees (4 x 35,079 in the slices, 41,581 in the spine) | `slice-run-2`, `top-trial-2` |
 | line and branch coverage | 90% | top 99.8% and 99.7%, slice 99.6% and 99.5% | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | passed | `ci-1` |
+| scan shift through every chain | every chain | 40 of 40 chains deliver, netlists after the clock trees | `top-trial-2` |
+| mutants | sign-off's bar | passed; 3 survivors, which the specification explains | signoff `mutants` |
 
 The cell count is well over the requirement's estimate. The specification's section on sizes gives
 the reasons (the flip-flop predictor, the 16-to-1 crossbar payload, the response buffers that the
-credit loops need, and the scan hold buffers that the clock tree's gated branches call for), and no
-function was added or removed to move it. The layout runs so far used RTL that was not yet final
-(see each record), so the placed figures will move with the next full run.
+credit loops need, and the hold buffers that the clock trees call for), and no function was added or
+removed to move it.
+
+Open, in `signoff/pending` with their figures: the top level's routing, the slice's detailed route,
+IR drop at both levels, flat timing on extracted parasitics, and the whole sign-off runs of both
+levels. The flat run on the netlists after the clock trees (`flat-cts-1`) misses setup inside the
+slices by 63 ps where the slice's own run meets it, and misses hold at the top's inputs, whose
+budgets are measured there against the mean arrival of every register, the slices' own included.
 
 ## Using the repository
 
