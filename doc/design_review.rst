@@ -137,7 +137,9 @@ model and the pipeline model are the two Murphi models of the ordering rules.
      - minor
      - The 70 um width is kept and derived from the two 20.5 um strips beside
        the keep-out that carry about 1,100 signals.
-     - top global-route congestion over the keep-out band
+     - top global-route congestion over the keep-out band, which overflowed
+       in ``top-trial-2`` (the L2 arbiter's traffic from all four slices
+       passes the band); the floorplan change that follows is open
    * - DR-15
      - The L2 request group and the violation and overflow group were
        miscounted.

@@ -63,11 +63,13 @@ platform, Verilator, Icarus Verilog, OpenSTA and KLayout. `make model` also need
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what CI runs on every landing (about 15 minutes on 14 threads) |
-| `make slice-place`, `make top-place` | each level through placement; later stages are `-cts`, `-route`, `-finish` |
+| `make slice-place`, `make top-place` | each level through placement; later stages are `-cts`, `-route`, `-finish` and `-eco`, the scripted timing ECO on the routed database (written, not yet run on a routed level) |
 | `make slice-views`, `make publish-views` | write the slice's abstract and timing models, and copy them to `views/` |
 | `make model` | the Murphi models of the block messages and of the slice pipeline |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make signoff` | every level to GDS and the whole sign-off runs |
+| `make signoff` | every level to GDS, the whole sign-off runs, then the project's flat timing, scan shift, layout and reset checks on the final databases |
+| `make check-flat-timing FLAT_MODE=func FLAT_CORNER=SS` | flat timing of both levels in one mode and corner |
+| `make check-scan-shift`, `make check-layout`, `make check-reset-x` | the project's scan shift, layout figures and four-state reset checks (`CHECKS_STAGE` names the database) |
 
 ## Contents
 
