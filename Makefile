@@ -222,8 +222,8 @@ CHECK_CONFIGS = SLICE_CONFIG=flow/lsq_slice/config.mk TOP_CONFIG=flow/lsq_top/co
 
 # The slice is held to its utilization once the tree and the hold buffers are in. Before the tree, the
 # check adds SLICE_TREE_GROWTH, the points that the tree and its repairs added to the slice at 0.9 GHz
-# (48.3% at global placement, 53.3% after the tree).
-SLICE_TREE_GROWTH ?= 5.0
+# (48.2% at global placement, 51.4% after the tree in slice-run-2).
+SLICE_TREE_GROWTH ?= 3.2
 
 check: $(SLICE_RESULTS)/4_cts.odb $(TOP_RESULTS)/3_place.odb
 	$(CHECK_CONFIGS) SLICE_DB=$(SLICE_RESULTS)/4_cts.odb $(CHECK)

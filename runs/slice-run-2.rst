@@ -62,3 +62,20 @@ straps 2.7 um apart, half the platform's pitch, and every strap drops a via stac
 crosses, so the landing pads of those stacks stand in M3 and M4 every 1.35 um along every row.
 A second run with the platform's 5.4 um pitch was started beside it to see whether the router goes
 faster.
+
+With the 5.4 um pitch the router had 5% more M3, 3% more M4 and 6% more M5 after derating (M3
+462,446 tracks against 440,661), global routing again had no overflow, and repair reached -13.6 ps
+at the clock gates' test enables (a flow-only path, since ``test_mode`` is held at 0 in sign-off's
+functional mode) and 6.03 ps of hold margin. Its detailed route ran on 14 threads. The first pass
+took 25 minutes and left 24,341 violations, against 27,286, with M3 spacing down from 2,628 to
+1,724 and the M2 end-of-line keep-outs unchanged (7,827)::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Metal Spacing       62      0    638      0   1724      0    593      0    224      0     54
+    Short                0      1   2208    133    887     26    450     26    128      7     34
+    eolKeepOut           0      0   7827      0   1237      0   1008      0    185      0      6
+
+So the strap pitch was a small part of the cause, and most of the gain in time came from the
+threads. The M2 end-of-line keep-outs at the cells' pins are the bulk of what is left. The next step
+for this level is to raise the global router's M2 adjustment above the platform's 0.25, so that
+fewer wires are planned on M2 beside the pins.

@@ -3,9 +3,9 @@
 # the new and resized cells, reroutes their nets and writes the database that the final report starts
 # from, in the results folder named by ECO_RESULTS.
 source $::env(SCRIPTS_DIR)/load.tcl
+# The final SDC already holds the port budgets against the built tree. Reading the project's SDC again
+# would try to replace input delays that name a reference pin, which OpenSTA can't do.
 load_design 6_final.odb 6_final.sdc
-set ::clock_tree_built 1
-read_sdc $::env(LSQ_SDC)
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/6_final.spef
 foreach corner {slow fast} {

@@ -10,17 +10,20 @@ foreach library [concat [dict get $libraries $corner] $::env(ADDITIONAL_LIBS)] {
 read_db $::env(VIEW_DATABASE)
 source $::env(LAYER_PARASITICS_FILE)
 
+# A routed slice is read with its extracted wires, ahead of the SDC, so that the port budgets follow the
+# tree's arrival with them. A placed one takes the placer's estimate, which needs the clocks defined.
+set spef [file rootname $::env(VIEW_DATABASE)].spef
+set routed [file exists $spef]
+if {$routed} {
+    read_spef $spef
+}
+
 # The model is written without port drivers, because write_timing_model would count the clock driver
 # into every arc.
 set ::writing_views 1
 set ::clock_tree_built $::env(VIEW_CLOCK_TREE)
 read_sdc $::env(LSQ_SDC)
-
-# the routed slice is read with its extracted wires, a placed one with the placer's estimate
-set spef [file rootname $::env(VIEW_DATABASE)].spef
-if {[file exists $spef]} {
-    read_spef $spef
-} else {
+if {!$routed} {
     estimate_parasitics -placement
 }
 

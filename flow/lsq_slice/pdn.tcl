@@ -6,7 +6,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # standard cell grid
 # The M6 straps are the slice's supply pins. The top level drops onto them through its M7 straps. The
 # M5 straps stand 5.4 um apart, as in the platform's grid. At 2.7 um their via stacks down to the M2
-# rails closed a tenth of M3 and M4, and detailed routing took over an hour a pass (slice-run-2).
+# rails took 5% of M3 and 3% of M4 from the router (slice-run-2).
 define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -20,8 +20,7 @@ their abstracts.
 The design is **not signed off**. No level has a routed database yet. The slice has been through its
 clock tree and a clean global route, and its detailed route is still too slow; the top level has
 been through its clock tree, and its global route overflows beside the monitor keep-out and at the
-north pins (`top-trial-2`), which calls for a change to the floorplan. The RTL is frozen at commit
-2c52b51. The figures below come from the runs named, each recorded in `runs/`. Timing before routing
+north pins (`top-trial-2`), which calls for a change to the floorplan. The RTL is frozen at commit 2c52b51, and CI passes on a clean checkout (`ci-2`). The figures below come from the runs named, each recorded in `runs/`. Timing before routing
 rests on the placer's parasitic estimate and the memories' typical-only views, so it is an estimate.
 
 | target | limit | measured | run |
