@@ -18,3 +18,7 @@ the slice, 20,954 at the top). The floorplan and scan target script passed every
 slice at 48.2% before the tree, and its bad inputs and the four-state reset check's failed as they
 must. The expected growth of the slice's utilisation through the tree was then still the 5 points
 of ``slice-trial-1`` and has since been set to the 3.2 points of ``slice-run-2``.
+
+The same command on a fresh clone of commit 49fa127, which adds the ECO stage's SDC fix, the views'
+reading order and the measured tree growth, printed ``10 passed, 0 failed`` after 1,163 s, while a
+detailed route of the slice ran beside it on 14 threads.

@@ -10,18 +10,20 @@ EDGE Architectures* (section 3.3). The design is built in ASAP7 for 0.9 GHz as t
 (`lsq_slice`, 7 SRAM macros) is hardened once and placed four times in mirrored pairs beside the
 spine, which is the top level's own logic (`lsq_top`).
 
-![Top level after placement: four slices in mirrored pairs, the spine between them, the monitor keep-out one third up the spine](runs/top_placed.png)
+![Top level after its clock tree: four slices in mirrored pairs, the spine between them, the monitor keep-out one third up the spine](runs/top_cts.png)
 
-The picture is the placed top level of run `top-trial-1` (see `runs/`), with the slices drawn as
-their abstracts.
+The picture is the top level of run `top-trial-2` after its clock tree (see `runs/`), with the
+slices drawn as their abstracts.
 
 ## Status
 
 The design is **not signed off**. No level has a routed database yet. The slice has been through its
 clock tree and a clean global route, and its detailed route is still too slow; the top level has
 been through its clock tree, and its global route overflows beside the monitor keep-out and at the
-north pins (`top-trial-2`), which calls for a change to the floorplan. The RTL is frozen at commit 2c52b51, and CI passes on a clean checkout (`ci-2`). The figures below come from the runs named, each recorded in `runs/`. Timing before routing
-rests on the placer's parasitic estimate and the memories' typical-only views, so it is an estimate.
+north pins (`top-trial-2`), which calls for a change to the floorplan. The RTL is frozen at commit
+2c52b51, and CI passes on a clean checkout (`ci-2`, last on commit 49fa127). The figures below come
+from the runs named, each recorded in `runs/`. Timing before routing rests on the placer's parasitic
+estimate and the memories' typical-only views, so it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
