@@ -1,7 +1,9 @@
 SHELL = /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# threads of each level's runs, fixed so that a run repeats exactly
+SLICE_CORES ?= 10
+TOP_CORES ?= 12
 RTL_FILES ?= rtl/lsq_pkg.sv $(filter-out rtl/lsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # DFFHQx4 has no scan twin, so it is kept out of synthesis. The platform sets this list itself, so it is
@@ -11,7 +13,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
+	RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
 
 # The flow's stages read the functional SDC with the test controls free (LSQ_FLOW). The timing model is
 # written from the SDC as sign-off reads it. FLOW_WORK is the work root of both levels.
@@ -19,7 +21,7 @@ FLOW_WORK ?= build/flow
 SLICE_WORK = $(FLOW_WORK)/lsq_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/lsq_slice/base
 SLICE_ECO = $(SLICE_WORK)/results/asap7/lsq_slice/eco
-SLICE_MODEL = $(ORFS) DESIGN_CONFIG=flow/lsq_slice/config.mk WORK_HOME=$(SLICE_WORK) \
+SLICE_MODEL = $(ORFS) NUM_CORES=$(SLICE_CORES) DESIGN_CONFIG=flow/lsq_slice/config.mk WORK_HOME=$(SLICE_WORK) \
 	LSQ_SDC=constraints/lsq_slice.func.sdc
 SLICE = $(SLICE_MODEL) LSQ_FLOW=1
 
@@ -38,7 +40,7 @@ COMMITTED_VIEW_FILES = $(addprefix $(COMMITTED_VIEWS)/,$(VIEW_NAMES))
 TOP_WORK = $(FLOW_WORK)/lsq_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/lsq_top/base
 TOP_ECO = $(TOP_WORK)/results/asap7/lsq_top/eco
-TOP = $(ORFS) DESIGN_CONFIG=flow/lsq_top/config.mk WORK_HOME=$(TOP_WORK) \
+TOP = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/lsq_top/config.mk WORK_HOME=$(TOP_WORK) \
 	LSQ_SDC=constraints/lsq_top.func.sdc SLICE_VIEWS=$(COMMITTED_VIEWS) SLICE_GDS=$(SLICE_WORK)/final.gds LSQ_FLOW=1
 
 # stage stamps
@@ -94,7 +96,7 @@ $(STAMPS)/slice_cts: $(STAMPS)/slice_place FORCE
 	$(call stamp,$(STAMPS)/slice_place flow/lsq_slice/clock.tcl flow/common/post_cts.tcl)
 
 $(STAMPS)/slice_route: $(STAMPS)/slice_cts FORCE
-	$(call stamp,$(STAMPS)/slice_cts flow/lsq_slice/fastroute.tcl flow/common/clock_wires.tcl)
+	$(call stamp,$(STAMPS)/slice_cts flow/common/fastroute.tcl flow/common/clock_wires.tcl)
 
 $(STAMPS)/slice_finish: $(STAMPS)/slice_route FORCE
 	$(call stamp,$(STAMPS)/slice_route flow/common/south_row.tcl)
@@ -181,7 +183,7 @@ $(STAMPS)/top_cts: $(STAMPS)/top_place FORCE
 	$(call stamp,$(STAMPS)/top_place flow/lsq_top/clock.tcl flow/common/post_cts.tcl)
 
 $(STAMPS)/top_route: $(STAMPS)/top_cts FORCE
-	$(call stamp,$(STAMPS)/top_cts flow/common/clock_wires.tcl)
+	$(call stamp,$(STAMPS)/top_cts flow/common/fastroute.tcl flow/common/clock_wires.tcl)
 
 $(STAMPS)/top_finish: $(STAMPS)/top_route FORCE
 	$(call stamp,$(STAMPS)/top_route flow/lsq_top/final.tcl flow/common/south_row.tcl)

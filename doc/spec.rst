@@ -886,7 +886,9 @@ Routing and power
 
 Signal routing uses M1 to M6 in the slice and M1 to M7 at the top. M8 and M9
 carry power. The slice's supply pins are its M6 straps, and the top drops to
-them through M7.
+them through M7 straps every 5.4 um over each slice. In the spine the M7
+straps stand 10.8 um apart, so that the signals passing the keep-out keep most
+of M7, and the spine's rails join them directly.
 
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add: 1% in the slice and 2% at the top. The analysis takes 1.5 mW
@@ -897,9 +899,13 @@ at the centre and 40 and 80 um either side). The south-west bump is VDD, and
 the nets alternate along every row and column, 25 bumps each. The outer
 columns stand over the slices' outer macro columns, whose current would
 otherwise cross 40 um of M8 to the nearest bump. Each pad is 16 um
-wide. The M9 straps stand in VSS and VDD pairs every 20 um, so that one pair
+wide. The M9 straps stand in VSS and VDD pairs every 10 um, so that one pair
 lies under every column, with the VDD strap 1 um east of the column and the VSS
-strap 1 um west of it.
+strap 1 um west of it, and one pair halfway between two columns. The M8 straps
+stand in pairs every 5.4 um. With M8 every 21.6 um and M9 every 20 um the drop
+came to 3.87% at the far corner of the south-east slice, because the current
+spreads over M6 to M9 from bumps 40 um away. The denser M7, M8 and M9 bring it
+to 1.44% in the same analysis of the floorplan with the slices' power alone.
 
 Timing budgets
 ==============

@@ -52,9 +52,9 @@ slice_function_job=$!
 
 # slice flow through global placement, and beside it the top's synthesis and floorplan on the committed
 # slice views
-make slice-gp FLOW_WORK=$flow NUM_CORES=4 > $log/slice_flow.log 2>&1 &
+make slice-gp FLOW_WORK=$flow SLICE_CORES=4 > $log/slice_flow.log 2>&1 &
 slice_job=$!
-make top-floorplan FLOW_WORK=$flow NUM_CORES=2 > $log/top_flow.log 2>&1
+make top-floorplan FLOW_WORK=$flow TOP_CORES=2 > $log/top_flow.log 2>&1
 top_status=$?
 wait $slice_job
 record slice_flow $?

@@ -1,36 +1,77 @@
 # Timing ECO on a routed level, run by flow/LEVEL/eco.tcl with ECO_HOLD_MARGIN and ECO_SETUP_MARGIN set.
 # Reads the final database with its extracted wires at both corners, repairs what is left, legalizes only
-# the new and resized cells, reroutes their nets and writes the database that the final report starts
-# from, in the results folder named by ECO_RESULTS.
+# the new and resized cells, reroutes their nets, extracts again and repeats once, then writes the
+# database that the final report starts from, in the results folder named by ECO_RESULTS.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The final SDC already holds the port budgets against the built tree. Reading the project's SDC again
 # would try to replace input delays that name a reference pin, which OpenSTA can't do.
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
-set spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/common/fastroute.tcl
+set ::incremental_routes 1
+
+proc read_parasitics {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 }
 
 proc report_slack {label} {
-    puts [format "eco %s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" $label \
-        [worst_slack -max] [worst_slack -min] [total_negative_slack -max]]
+    puts [format "eco %s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps, %d slew, %d capacitance" $label \
+        [worst_slack -max] [worst_slack -min] [total_negative_slack -max] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-report_slack before
 
-# A database that already meets both margins is passed on as it is, with its fill and routing.
-set clean [expr {[worst_slack -min] >= $::env(ECO_HOLD_MARGIN) && [worst_slack -max] >= $::env(ECO_SETUP_MARGIN)}]
-if {$clean} {
-    puts "eco: nothing to repair"
-} else {
-    # cells before repair
+proc clean {} {
+    return [expr {[worst_slack -min] >= $::env(ECO_HOLD_MARGIN) && [worst_slack -max] >= $::env(ECO_SETUP_MARGIN)
+        && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+}
+
+# The router's third pass after an ECO of the slice stopped on a scan flop's pin without access points
+# (DRT-1231, slice-run-3), on a net that the ECO had not touched. The wires of that cell's nets are
+# destroyed and the route is run again, at most three times.
+proc route {report} {
+    set arguments [list -output_drc $report -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1]
+    foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+        if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+            lappend arguments $flag $::env($variable)
+        }
+    }
+    for {set attempt 1} {true} {incr attempt} {
+        # The error names the pin only in the log, so the router's output is kept as a string too.
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$arguments} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {$attempt == 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
+            error $message
+        }
+        set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: wires of $name destroyed after DRT-1231, routing again"
+    }
+    set channel [open $report]
+    set violations [llength [regexp -all -inline {violation type:} [read $channel]]]
+    close $channel
+    puts "eco: the router left $violations violations"
+}
+
+# One round: repair on the parasitics read last, legalize, reroute the changed nets and extract again.
+proc repair_round {round} {
     set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 
-    set_dont_use $::env(DONT_USE_CELLS)
     remove_fillers
     global_route -start_incremental
     repair_design -verbose
@@ -38,6 +79,8 @@ if {$clean} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
     # Only new and resized cells move. The rest are locked through legalization and released after it.
+    # The new cells keep the flow's padding. Without it they stood against their neighbours, and the
+    # router found no access point on a pin between them (DRT-1231, slice-run-3).
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -47,8 +90,6 @@ if {$clean} {
             lappend locked $inst
         }
     }
-    # The new cells keep the flow's padding. Without it they stood against their neighbours, and the
-    # router found no access point on a pin between them (DRT-1231, slice-run-3).
     set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
     set_placement_padding -global -left $padding -right $padding
     detailed_placement
@@ -56,7 +97,7 @@ if {$clean} {
         $inst setPlacementStatus PLACED
     }
 
-    # nets of changed cells
+    # nets of new, resized or moved cells
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -69,7 +110,7 @@ if {$clean} {
             }
         }
     }
-    puts "eco: [dict size $changed] nets of new, resized or moved cells rerouted"
+    puts "eco round $round: [dict size $changed] nets of new, resized or moved cells rerouted"
     dict for {name net} $changed {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -78,21 +119,31 @@ if {$clean} {
     }
     # An overflowed guide is kept, and the detailed router reports what it can't route.
     global_route -end_incremental -allow_congestion
-
-    # The router stops after its second pass. Its third pass after an ECO of the slice stopped on a
-    # scan flop's pin without access points (DRT-1231), in each of three runs (slice-run-3).
-    set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-    detailed_route -output_drc $report -droute_end_iter 1 -verbose 1
-    set channel [open $report]
-    set violations [llength [regexp -all -inline {violation type:} [read $channel]]]
-    close $channel
-    puts "eco: the router left $violations violations"
+    route $::env(REPORTS_DIR)/eco_route_drc_$round.rpt
     if {[check_antennas]} {
         repair_antennas
-        detailed_route -output_drc $report -droute_end_iter 1 -verbose 1
+        route $::env(REPORTS_DIR)/eco_route_drc_$round.rpt
     }
     filler_placement $::env(FILL_CELLS)
     global_connect
+
+    # The repairs timed their new nets without wires, so every net is extracted again.
+    set spef $::env(REPORTS_DIR)/eco_$round.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_parasitics $spef
+    report_slack "after round $round"
+}
+
+define_process_corner -ext_model_index 0 X
+read_parasitics $::env(RESULTS_DIR)/6_final.spef
+report_slack before
+# A database that already meets both margins is passed on as it is, with its fill and routing.
+for {set round 1} {$round <= 2 && ![clean]} {incr round} {
+    repair_round $round
+}
+if {$round == 1} {
+    puts "eco: nothing to repair"
 }
 
 file mkdir $::env(ECO_RESULTS)

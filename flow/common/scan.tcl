@@ -79,6 +79,46 @@ proc remove_dead_driver {net} {
     }
 }
 
+# Puts a buffer between a scan port and the chain, unless the port already has one of its own. The flow
+# buffers the ports before global placement, and the chains are stitched after it, so a port that the
+# RTL left open or tied would otherwise drive or be driven by a flop across the block. The port keeps a
+# net of its own name, so that the written netlist needs no assignment.
+proc buffer_scan_port {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set inner [$bterm getNet]
+    set iterms [$inner getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        return
+    }
+    regsub -all {[][]} $name _ base
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] "${base}buffer"]
+    if {[$inner getName] eq $name} {
+        $inner rename "${base}chain"
+    }
+    if {[$block findNet $name] ne "NULL"} {
+        error "scan: net $name is taken, so port $name can't get a buffer"
+    }
+    set outer [odb::dbNet_create $block $name]
+    $bterm disconnect
+    $bterm connect $outer
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $outer
+    }
+
+    # beside the pin, inside the core; the detailed placer moves it onto a row
+    set core [$block getCoreArea]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # Returns the clock gate's output net that clocks the flop, or an empty string for a flop on the free
 # clock.
 proc clock_group {inst} {
@@ -153,6 +193,8 @@ proc stitch_scan_chains {flop_names first count} {
         $out disconnect
         $out connect $previous
         remove_dead_driver $tied
+        buffer_scan_port "scan_in\[$port\]"
+        buffer_scan_port "scan_out\[$port\]"
         puts "scan: chain $port holds [llength $band] flops"
     }
 }

@@ -48,6 +48,8 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# the cell of the flow's own port buffers, for the scan ports that are joined after them
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = flow/lsq_slice/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/place_repair.tcl
 # Hold is repaired 6 ps past the 8 ps of uncertainty, the most that a block's paths were seen to lose in
@@ -63,7 +65,10 @@ export POST_CTS_TCL = flow/common/post_cts.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export PRE_GLOBAL_ROUTE_TCL = flow/lsq_slice/fastroute.tcl
+# The router keeps the few overflowed guides that the hold buffers on the macro inputs can leave, and
+# the detailed router clears them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = flow/common/fastroute.tcl
 # The detailed router stops after a fixed number of passes, so that a routed database is written for the
 # ECO stage even where violations remain.
 export DETAILED_ROUTE_END_ITERATION = 20

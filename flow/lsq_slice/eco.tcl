@@ -3,4 +3,5 @@
 # needs none: the views carry whatever slack is left.
 set ::env(ECO_HOLD_MARGIN) 6
 set ::env(ECO_SETUP_MARGIN) 0
+set ::env(ECO_ROUTE_PASSES) 10
 source flow/common/eco.tcl

@@ -48,9 +48,16 @@ export POST_FLOORPLAN_TCL = flow/lsq_top/scan_swap.tcl
 # overflowed at the north pins and beside the keep-out at 0.60 and nearly as much at 0.45, and the
 # 108 um spine routes without overflow (top-run-3).
 export PLACE_DENSITY = 0.45
+# One site of padding on each side of every cell, as in the slice. Without it the spine's cells north of
+# the keep-out stood against each other, and the detailed route ended with 2,382 violations, most of them
+# end-of-line keep-outs and shorts on M2 between neighbouring pins (top-run-3).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export MAX_PLACE_STEP_COEF = 1.02
+# the cell of the flow's own port buffers, for the scan ports that are joined after them
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = flow/lsq_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/place_repair.tcl
 export HOLD_SLACK_MARGIN = 5
@@ -69,9 +76,10 @@ export MAX_ROUTING_LAYER = M7
 # counted, and the detailed router stops after a fixed number of passes, so that a routed database is
 # written for the ECO stage even where violations remain.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Nine passes at the top (0 to 8). Its first three took 33, 37 and 28 minutes on 8 threads (top-run-3).
-export DETAILED_ROUTE_END_ITERATION = 8
-export PRE_GLOBAL_ROUTE_TCL = flow/common/clock_wires.tcl
+# Thirteen passes at the top (0 to 12). Nine took 2 hours 48 minutes on 8 threads without the cell
+# padding (top-run-3).
+export DETAILED_ROUTE_END_ITERATION = 12
+export PRE_GLOBAL_ROUTE_TCL = flow/common/fastroute.tcl
 # The incremental route after the repair that follows global routing stops at any overflow, and after
 # 608 slew buffers in the spine it did (top-run-3). The repairs on extracted wires are left to the ECO
 # stage, whose incremental route keeps overflowed guides.
