@@ -272,6 +272,6 @@ signoff: slice top
 	for mode in func shift; do for corner in SS FF; do \
 		$(MAKE) --no-print-directory check-flat-timing FLAT_MODE=$$mode FLAT_CORNER=$$corner || status=1; \
 	done; done; \
-	$(MAKE) --no-print-directory check-scan-shift check-layout CHECKS_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory check-scan-shift check-scan-inputs check-layout CHECKS_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory check-reset-x || status=1; \
 	exit $$status

@@ -15,7 +15,8 @@ FLAT_CORNER ?= SS
 
 .PHONY: check-reset-x check-flat-timing check-flat-timing-placed checks-placed-netlists check-scan-shift check-layout \
 	check-cases-reset_x_missing_reset check-cases-flat_timing_short_period \
-	check-cases-scan_shift_broken_chain check-cases-slvt_share
+	check-cases-scan_shift_broken_chain check-cases-slvt_share \
+	check-scan-inputs check-cases-scan_inputs_functional_load
 
 # four-state reset
 # Each check-cases target runs a check on a bad input from tests/cases, and passes only when the check
@@ -75,6 +76,24 @@ check-cases-scan_shift_broken_chain:
 		> $(CHECKS)/case_scan_shift.log 2>&1; \
 		status=$$?; cat $(CHECKS)/case_scan_shift.log; \
 		test $$status -eq 1 && grep -q '^FAIL scan_shift: chain' $(CHECKS)/case_scan_shift.log
+
+# scan inputs reach scan flops and slices alone, the condition of the functional mode's cut paths
+check-scan-inputs:
+	mkdir -p $(CHECKS)
+	: > $(CHECKS)/scan_inputs.txt; failed=0; \
+	for db in $(CHECKS_SLICE_DB) $(CHECKS_TOP_DB); do \
+		DB=$$db $(CHECKS_OPENROAD) scripts/check_scan_inputs.tcl > $(CHECKS)/scan_inputs.log 2>&1 || failed=1; \
+		grep -E '^(scan inputs|PASS|FAIL)' $(CHECKS)/scan_inputs.log | tee -a $(CHECKS)/scan_inputs.txt; \
+	done; \
+	test $$failed -eq 0
+
+check-cases-scan_inputs_functional_load:
+	mkdir -p $(CHECKS)/cases
+	DB=$(CHECKS_SLICE_DB) OUT=$(CHECKS)/cases/scan_inputs.odb $(CHECKS_OPENROAD) \
+		tests/cases/scan_inputs_functional_load/add_load.tcl
+	DB=$(CHECKS)/cases/scan_inputs.odb $(CHECKS_OPENROAD) scripts/check_scan_inputs.tcl > $(CHECKS)/case_scan_inputs.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/case_scan_inputs.log; \
+		test $$status -ne 0 && grep -q '^FAIL scan inputs: scan_in\[0\] to scan_case_gate/A' $(CHECKS)/case_scan_inputs.log
 
 # layout figures of both levels
 check-layout:
