@@ -64,4 +64,42 @@ while {$core - $axi > 10.0} {
 global_connect
 puts "clock: $added delay buffers at the axi_clk root, mean arrival axi_clk [format %.1f $axi] ps"
 
+# slice clock pins
+# The tree builder balances each slice's clock pin to the longest clock path of the slice's timing model
+# (486 ps at SS), while the slice's registers stand at a mean of 327 ps behind the pin (slice-run-4 after
+# its tree). The slices' registers then led the spine's by some 160 ps, and most slice-to-spine bits needed
+# hold buffers (5,621 in the spine, top-run-4). Each slice's pin is delayed until its registers' mean
+# arrival meets the spine's. Spine-to-slice paths keep over 100 ps of hold slack at the slices' inputs.
+set slice_register_latency 327.0
+set core [mean_arrival clk]
+foreach slice [lsort [get_cells -filter "ref_name == lsq_slice" *]] {
+    set name [get_full_name $slice]
+    set pin_iterm [[$block findInst $name] findITerm clk]
+    lassign [$pin_iterm getAvgXY] found x y
+    set added 0
+    while {true} {
+        set arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $slice_register_latency}]
+        if {$core - $arrival <= 10.0} {
+            break
+        }
+        if {$added >= 20} {
+            error "$name registers still [format %.1f [expr {$core - $arrival}]] ps early after $added delay buffers"
+        }
+        set buffer [odb::dbInst_create $block $delay_master ${name}_clk_delay_$added]
+        set net [odb::dbNet_create $block ${name}_clk_delay_net_$added]
+        $net setSigType CLOCK
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        set driver_net [$pin_iterm getNet]
+        $pin_iterm disconnect
+        $pin_iterm connect $net
+        [$buffer findITerm A] connect $driver_net
+        [$buffer findITerm Y] connect $net
+        incr added
+        estimate_parasitics -placement
+    }
+    puts "clock: $added delay buffers at $name/clk, registers at [format %.1f $arrival] ps against [format %.1f $core] ps"
+}
+global_connect
+
 source flow/common/post_cts.tcl
