@@ -947,7 +947,12 @@ sides of the spine. It is revised once, from the first flat run. The slice's
 views are written one corner per session from an SDC without
 ``set_driving_cell``, because the timing model would otherwise count the
 driver into every arc and clock the spine late against the slices. The top
-tree balances to the clock latency in the slice's timing model.
+tree balances the slices' registers with the spine's. The timing model gives
+only the shortest and longest clock paths behind the slice's pin (253 and
+486 ps at SS), and the tree builder balances the pin to the longest, which
+left the slices' registers 160 ps ahead of the spine's. The flow therefore
+delays each slice's pin until the pin's arrival plus the slice's mean register
+latency (327 ps at SS) is within 10 ps of the spine's mean arrival.
 
 The paths expected to bind are the arrival stage (about 22 logic levels, which
 closes in LVT and not in RVT at SS, with little margin at 48 entries), the

@@ -1,6 +1,7 @@
-# Timing ECO on a routed level, run by flow/LEVEL/eco.tcl with ECO_HOLD_MARGIN and ECO_SETUP_MARGIN set.
-# Reads the final database with its extracted wires at both corners, repairs what is left, legalizes only
-# the new and resized cells, reroutes their nets, extracts again and repeats once, then writes the
+# Timing ECO on a routed level, run by flow/LEVEL/eco.tcl with its margins, rounds, route passes and
+# congestion iterations set. Reads the final database with its extracted wires at both corners, repairs
+# what is left, legalizes only the new and resized cells, reroutes their nets, extracts again and repeats
+# for the rounds given, then writes the
 # database that the final report starts from, in the results folder named by ECO_RESULTS.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The final SDC already holds the port budgets against the built tree. Reading the project's SDC again
@@ -29,16 +30,18 @@ proc clean {} {
 }
 
 # The router's third pass after an ECO of the slice stopped on a scan flop's pin without access points
-# (DRT-1231, slice-run-3), on a net that the ECO had not touched. The wires of that cell's nets are
-# destroyed and the route is run again, at most three times.
+# (DRT-1231), on a pin that the ECO had not touched: u_queue/g_field[29].hash_q[9]$_DFF_P_/SE in
+# slice-run-3 and u_queue/g_field[9].addr_q[9]$_DFF_P_/SE in slice-run-4. A stopped route writes nothing,
+# so the route is run again with the passes that finished, at most twice.
 proc route {report} {
-    set arguments [list -output_drc $report -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1]
-    foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-        if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-            lappend arguments $flag $::env($variable)
-        }
-    }
+    set passes $::env(ECO_ROUTE_PASSES)
     for {set attempt 1} {true} {incr attempt} {
+        set arguments [list -output_drc $report -droute_end_iter $passes -verbose 1]
+        foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+            if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+                lappend arguments $flag $::env($variable)
+            }
+        }
         # The error names the pin only in the log, so the router's output is kept as a string too.
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$arguments} message]
@@ -46,22 +49,17 @@ proc route {report} {
         if {!$failed} {
             break
         }
-        if {$attempt == 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
+        set finished [regexp -all {Number of violations} $output]
+        if {$attempt == 3 || $finished == 0 || ![regexp {DRT-1231\] (Pin \S+)} $output -> pin]} {
             error $message
         }
-        set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "eco: wires of $name destroyed after DRT-1231, routing again"
+        puts "eco: route stopped after $finished passes (DRT-1231, $pin without access points), routing again with $finished"
+        set passes $finished
     }
     set channel [open $report]
     set violations [llength [regexp -all -inline {violation type:} [read $channel]]]
     close $channel
-    puts "eco: the router left $violations violations"
+    puts "eco: the router left $violations violations after $passes passes"
 }
 
 # One round: repair on the parasitics read last, legalize, reroute the changed nets and extract again.
@@ -117,8 +115,10 @@ proc repair_round {round} {
             odb::dbWire_destroy $wire
         }
     }
-    # An overflowed guide is kept, and the detailed router reports what it can't route.
-    global_route -end_incremental -allow_congestion
+    # An overflowed guide is kept, and the detailed router reports what it can't route. The top's 10,354
+    # changed nets kept the router in its maze passes for over 40 minutes at the default 50 congestion
+    # iterations (top-run-4).
+    global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
     route $::env(REPORTS_DIR)/eco_route_drc_$round.rpt
     if {[check_antennas]} {
         repair_antennas
@@ -139,7 +139,7 @@ define_process_corner -ext_model_index 0 X
 read_parasitics $::env(RESULTS_DIR)/6_final.spef
 report_slack before
 # A database that already meets both margins is passed on as it is, with its fill and routing.
-for {set round 1} {$round <= 2 && ![clean]} {incr round} {
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![clean]} {incr round} {
     repair_round $round
 }
 if {$round == 1} {
