@@ -31,12 +31,13 @@ proc clean {} {
 
 # The router's third pass after an ECO of the slice stopped on a scan flop's pin without access points
 # (DRT-1231), on a pin that the ECO had not touched: u_queue/g_field[29].hash_q[9]$_DFF_P_/SE in
-# slice-run-3 and u_queue/g_field[9].addr_q[9]$_DFF_P_/SE in slice-run-4. A stopped route writes nothing,
-# so the route is run again with the passes that finished, at most twice.
+# slice-run-3 and u_queue/g_field[9].addr_q[9]$_DFF_P_/SE in slice-run-4, both times after two passes.
+# The route is then run again with the passes that finished, at most twice.
 proc route {report} {
     set passes $::env(ECO_ROUTE_PASSES)
     for {set attempt 1} {true} {incr attempt} {
-        set arguments [list -output_drc $report -droute_end_iter $passes -verbose 1]
+        # the router's last pass is numbered from 0
+        set arguments [list -output_drc $report -droute_end_iter [expr {$passes - 1}] -verbose 1]
         foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
             if {[info exists ::env($variable)] && $::env($variable) ne ""} {
                 lappend arguments $flag $::env($variable)
