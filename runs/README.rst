@@ -200,3 +200,43 @@ table give the tool's lines, the diagnosis and what followed.
      - 2,382 router violations; 209 LVS shorts (sign-off)
      - 41,120 of its own
      - 389.4 x 243.8 um
+   * - ``slice-run-4``
+     - ``lsq_slice``
+     - clock tree (new build machine, empty build folder)
+     - -20.0 on the flow-only path from ``test_mode``
+     - -0.33
+     - +6.0 (1,481 hold buffers)
+     - not run
+     - not run
+     - 35,142
+     - 51.8%
+   * - ``slice-run-4``
+     - ``lsq_slice``
+     - detailed route
+     - -511.3 on extracted wires (-511.8 on the global router's estimate)
+     - -29.24
+     - -109.9
+     - 36 guides kept, cleared by the detailed router
+     - 0 router violations after 5 passes
+     - 35,142
+     - 51.8%
+   * - ``top-run-4``
+     - ``lsq_top``
+     - clock tree, the slices' clock pins delayed to the spine's mean arrival
+     - +0.036 after repair
+     - 0.0
+     - +5.0 (3,488 hold buffers; 5,621 before the slices were balanced)
+     - not run
+     - not run
+     - 41,246 of its own, and 4 slices
+     - 25.2% of the spine
+   * - ``top-run-4``
+     - ``lsq_top``
+     - detailed route, thirteen passes
+     - -491.9 on extracted wires
+     - -130.88
+     - -176.6
+     - 26 guides kept
+     - 150 router violations
+     - 41,246 of its own
+     - 389.4 x 243.8 um

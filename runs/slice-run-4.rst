@@ -1,0 +1,111 @@
+slice-run-4: kept overflow, scan port buffers and a two-round ECO stage
+======================================================================
+
+The slice was built again from the frozen RTL on a new build machine, from an empty build folder, with
+the flow changes of commit b1a1376. The global router now holds back M2 by 0.50, M3 by 0.40 and M4 to
+M6 by the platform's 0.25 (``flow/common/fastroute.tcl``), and keeps any overflowed guide for the
+detailed router instead of stopping. The flow's incremental route after global routing is skipped,
+because with ``SKIP_INCREMENTAL_REPAIR`` it has nothing to route, and so is its antenna repair, which
+without a diode cell left the kept overflow in place and stopped the parasitic estimate that follows
+(``EST-0005``). The eight ``scan_in`` and ``scan_out`` ports get their own ``BUFx2_ASAP7_75t_L`` after
+the chains are stitched. The ECO stage repairs in two rounds, each followed by a reroute of the
+changed nets, an extraction and a fresh read of the parasitics, and routes again when the router
+stops on a pin without access points (``DRT-1231``).
+
+An attempt before this run hung each memory's clock pin one buffer above the register leaves, to
+shorten the memories' insertion delay. It put the macro clocks on a trunk net with 148 ps of wire
+delay and 335 ps of slew at FF, raised the hold buffers after the tree from 1,481 to 2,109 and the
+global-route overflow from 36 to 56, and was dropped. The memory clocks stay on the nearest register
+leaf.
+
+Placement and clock tree
+------------------------
+
+Synthesis, placement and the tree took 13 minutes. The project's layout script read the database
+after the tree as follows (``make check-layout CHECKS_STAGE=4_cts``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-run-3
+     - slice-run-4
+   * - cells after the tree
+     - 35,069
+     - 35,142
+   * - hold buffers after the tree
+     - 1,440
+     - 1,481
+   * - utilisation with macros
+     - 51.7%
+     - 51.8%
+   * - SLVT share
+     - 0.5%
+     - 0.5%
+   * - insertion delay at SS
+     - 335 to 391 ps
+     - 335.3 to 386.7 ps
+   * - skew at SS (placement estimate)
+     - 55.7 ps
+     - 51.3 ps
+
+The 73 more cells are the scan port buffers and the hold buffers behind them. Setup after the tree
+stood at -20.0 ps on the flow-only path from ``test_mode`` to a queue field's clock gate, which
+sign-off's functional mode holds at 0. The registers' mean clock arrival behind the slice's pin is
+327 ps at SS with the flow's parasitic setup, which the top's tree now balances to (``top-run-4``).
+
+Global route
+------------
+
+The router kept 36 overflowed guides, at the pin cluster on the east edge (x near 135 um, y 18 to
+23 um), and the detailed router cleared them::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              222200        122988           55.35%             0 /  0 /  0
+    M3              353336        220750           62.48%             0 /  0 /  0
+    M4              354312        170086           48.00%             1 /  1 /  6
+    M5              370273        139388           37.64%             0 /  2 / 28
+    M6              266958         79215           29.67%             1 /  1 /  2
+    Total          1567079        732427           46.74%             2 /  4 / 36
+
+On the global router's parasitic estimate setup stood at -511.8 ps (``FLW-0009``), on arrival-stage
+paths into ``u_queue``'s ``e3_select_q``, where an XNOR2x2 and an AND5x1 each drive about 50 fF of
+long route. The same paths met within 20 ps on the placer's estimate. Their repair is left to the ECO
+stage on extracted wires.
+
+Detailed route
+--------------
+
+The detailed route finished clean in five passes and 48 minutes on 5 threads (15.6 GB)::
+
+    pass          0       1       2       3       4
+    violations    15,304  2,683   2,212   43      0
+
+ECO stage
+---------
+
+On extracted wires the routed slice missed setup by 511.3 ps, on the arrival-stage paths that the
+global router had already flagged, where one XNOR2x2 drives a 50 fF wire of 300 segments between two
+cells 32 um apart (418.7 ps of slew)::
+
+    eco before: setup -511.3 ps, hold -109.9 ps, setup TNS -29243.0 ps, 425 slew, 7 capacitance
+
+The repair buffered 134 nets for slew, added 1,655 hold buffers (to +6.0 ps) and resized 359 cells,
+which left -65.6 ps on the flow-only path from ``test_mode`` to a queue field's clock gate. The
+reroute of the 3,627 changed nets stopped twice on the same pin without access points, after its
+second pass each time::
+
+    [ERROR DRT-1231] Pin u_queue/g_field\[9\].addr_q\[9\]$_DFF_P_/SE does not have access point
+
+The router numbers its last pass from 0, so the first retry asked for the failing pass again. The
+stage now counts passes from one and retries with the passes that finished, and the second retry
+ended after two passes with 898 violations, most of them shorts and end-of-line keep-outs on M2. The
+extraction after the reroute showed the slice worse than before the stage::
+
+    eco after round 1: setup -649.3 ps, hold -83.5 ps, setup TNS -37325.2 ps, 366 slew, 3 capacitance
+
+The two-pass reroute leaves the changed nets with detours and shorts, and the repairs were timed
+before it, so one round makes the slice worse on every count but slew. The stage ran one round, to
+fit both levels' builds in one day. Before the ECO stage can help, its reroute has to end clean,
+which needs the cause of ``DRT-1231`` on a pin that the ECO did not touch, and the arrival stage's
+long wires need a fix at placement, where they met timing within 20 ps on the placer's estimate.
