@@ -78,16 +78,11 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 # scan data
 # The scan_in ports feed only the SI pins of scan flops, in the spine and behind each slice's scan_in
 # pins, and a scan flop takes SI only while scan_en is high (scripts/check_scan_inputs.tcl checks that
-# structure on the netlists of both levels). In the flow, with scan_en free, their setup gets the
-# shift clock's nine functional cycles as scan_en's does, and their hold check stays on the launch edge
-# so that it is repaired for the shift mode. In the functional mode scan_en is held low, so no scan_in
-# value reaches a register and their paths are cut; the shift mode times them at the shift clock.
-if {[info exists ::env(LSQ_FLOW)]} {
-    set_multicycle_path -setup -end 9 -from [get_ports scan_in*]
-    set_multicycle_path -hold -end 8 -from [get_ports scan_in*]
-} else {
-    set_false_path -from [get_ports scan_in*]
-}
+# structure on the netlists of both levels). Their data changes only with the 10 ns shift clock, so
+# their setup gets nine functional cycles as scan_en's does in the flow, and the hold check stays on
+# the launch edge so that it is repaired for the shift mode, where they are timed at the shift clock.
+set_multicycle_path -setup -end 9 -from [get_ports scan_in*]
+set_multicycle_path -hold -end 8 -from [get_ports scan_in*]
 
 # asynchronous resets
 # Each reset takes a zero input delay on the clock of its own domain, so that the three synchronizer

@@ -173,3 +173,29 @@ default 50 congestion iterations, and for over 30 minutes in a second attempt at
 were stopped, so the top has no ECO stage in this run. It was finished by hand from its final
 database, as in ``top-run-3``: the flow's GDS step merged the slice's final GDS, and the final
 database, netlist, parasitics and SDC of the base variant were taken as the top's final views.
+
+Sign-off
+--------
+
+``signoff run signoff/lsq_top.toml`` ran whole on the top finished by hand, with the slice views of
+``slice-run-4`` published, on commit 4a847e6. The constraints of the scan data ports changed during
+the run (see below), so its crossing and exception results mix two versions of the top's SDC::
+
+    PASS  lock, rebuilt, placement, size, structure, design, equiv, coverage, parasitics, corners,
+          bench, gatesim, power, rtl, constrained, sdc, mutants
+    FAIL  crossings    2 of 3 items passed
+            fail unlisted/func: 32 crossings with no [[crossing]] entry: scan_in[31] (asynchronous) to u_slice3.scan_in[7] (clk)
+    FAIL  grid         7 of 8 items passed (the pending row of top-run-3's south row no longer fails)
+    FAIL  ir           2 of 3 items passed (the pending row of top-run-3's drop no longer fails)
+    FAIL  exceptions   1 of 3 items passed
+    OPEN  macros, electrical, slack, lvs, clocks, routing
+
+The grid is in one piece and the static drop with the bump plan came to 1.00% on VDD (6.97 mV) and
+1.40% on VSS (9.81 mV) against the top's 2%, from 3.87% in ``top-run-3``, so both pending rows were
+removed. The comparison with the RTL passed at this level. LVS found 2 shorts instead of 209, one of
+them VDD to VSS through two signal nets at a rail's via stack.
+
+The functional mode's cut path from the ``scan_in`` ports made those ports asynchronous inputs in the
+crossing check, which wants a listed scheme for each. A scan input is not a crossing, so the
+functional mode now gives those ports the same nine-cycle setup and launch-edge hold that the flow
+gives them, which keeps them synchronous, with the same written reason.

@@ -12,44 +12,46 @@ spine, which is the top level's own logic (`lsq_top`).
 
 ![Top level after its clock tree: four slices in mirrored pairs, the spine between them, the monitor keep-out one third up the spine](runs/top_cts.png)
 
-The picture is the top level of run `top-run-3` after its clock tree (see `runs/`), with the slices
+The picture is the top level of run `top-run-4` after its clock tree (see `runs/`), with the slices
 drawn as their abstracts.
 
 ## Status
 
-The design is **not signed off**. The floorplan was changed after the top's first global route
-overflowed in a 70 um spine: the spine is now 108 um wide and the slice keeps its area at 140.7 by
-117.9 um (DR-21 in the design review). The slice was routed clean (`slice-run-3`), taken through the
-scripted ECO stage to its GDS, and given a whole sign-off run, which fails on timing, slew, clock
-and routing misses that mostly come from its ECO stage, and on a comparison with the RTL that has
-not been traced (`signoff/pending`). The top level routes without global overflow and its detailed
-route left 2,382 violations after nine passes (`top-run-3`). It was finished to GDS without its ECO
-stage and given a whole sign-off run, which fails mostly on what the unfinished route causes
-(shorts on the ingress queues' clock nets, and the timing, slew and skew behind them) and on a VDD
-drop of 3.87% against the top's 2%. Flat timing on extracted wires across both levels was run on it
-(`flat-route-1`), which revised the slice port budgets once. The RTL is frozen at commit 2c52b51, and CI
-passes on a clean checkout (`ci-3`, last on commit fcbcca9). The figures below come from the runs
-named, each recorded in `runs/`, which were built from commit 31b79e0 and the flow changes that
-commits 65e76a9 and bbcb8d3 then landed; neither level has been rebuilt from the later commits. Every figure rests on the memories' typical-only views, and
-figures before extraction on the placer's or the global router's estimate, so they are estimates.
+The design is **not signed off**. Both levels were built again from an empty build folder on commit
+b1a1376 and the commits up to 4c3ca06 (`slice-run-4`, `top-run-4`), and both have a routed database, a
+GDS and a whole sign-off run on record. The slice routed clean in five passes, but its ECO stage made
+it worse: the reroute of the changed nets stopped twice on a pin without access points (`DRT-1231`)
+and ended after two passes with 898 violations, and the slice fails sign-off on timing (-649.3 ps on
+fill paths into a data macro and on the arrival stage's long wires), slew, clock skew and slew, DRC,
+routing and LVS. The top now takes a denser M7, M8 and M9 grid, padded cells and the slices' clocks
+balanced with the spine's (hold buffers after the tree 3,488 instead of 5,621), and its detailed route
+left 150 violations after thirteen passes, against 2,382 after nine before. Its ECO stage stopped in
+the incremental global route, so the top was finished by hand from its routed database and fails
+sign-off mainly on the ingress queues' gated clocks, whose unbuffered H-trees of wire clock those
+registers some 210 ps late. Flat timing of both levels on extracted wires keeps every spine-to-slice
+and slice-to-spine setup path above +130 ps and every spine-to-slice hold path above +27 ps, while
+slice-to-spine hold misses by up to 39.8 ps (`flat-route-2`). The RTL is frozen at commit 2c52b51, and
+CI passes on a clean checkout (`ci-4`, commit 4c3ca06). Every figure rests on the memories'
+typical-only views, and figures before extraction on the placer's or the global router's estimate, so
+they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | slice -227.1 ps in sign-off after the ECO stage (47 of 11,804 endpoints, fill paths into a data macro through hold buffers); spine +0.1 ps after the clock tree; flat on extracted wires -419.5 ps inside the spine, whose routed database had no repair yet, and at least +161.6 ps on every spine-to-slice and slice-to-spine path | `slice-run-3`, `top-run-3`, `flat-route-1` |
-| hold at FF | 0 ps | slice +1.2 ps in sign-off after the ECO stage (1,190 hold buffers); spine +5.0 ps after the clock tree; flat on extracted wires -414.3 ps at the top's inputs, -1.7 ps slice to spine, at least +49.8 ps spine to slice | `slice-run-3`, `top-run-3`, `flat-route-1` |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | slice -649.3 ps in sign-off after its ECO stage (328 of 11,804 endpoints); top -491.9 ps in sign-off, without its ECO stage (671 of 18,846 endpoints, ingress queues to the request crossbar); flat on extracted wires at least +130.4 ps on every spine-to-slice and slice-to-spine path | `slice-run-4`, `top-run-4`, `flat-route-2` |
+| hold at FF | 0 ps | slice -83.5 ps in sign-off (3 endpoints at a data macro's write data); top -171.9 ps in sign-off at the ingress inputs; flat -192.3 ps at the top's inputs, -39.8 ps slice to spine, at least +27.9 ps spine to slice | `slice-run-4`, `top-run-4`, `flat-route-2` |
 | load throughput, random cache hits on four ports | at least 2.4 a cycle | 2.734 | bench `test=workload` |
 | cache-hit load latency, farthest slice | at most 11 cycles | 7 | bench `test=latency` |
 | arrival stage in one cycle | one cycle | one cycle by construction | RTL |
-| slice utilisation | 53% | 52.3% after the ECO stage, on 140.7 x 117.9 um | `slice-run-3` |
-| outline ratio | about 1.6:1 | 389.4 x 243.8 um, 1.60:1 | `top-run-3`, `ci-3` |
-| channels | at most 10 um | 7.85 um between north and south slices | `top-run-3` |
-| pins on the spine-facing edge only | slice east edge | 507 of 507 on the east edge, M4 and M6 | `ci-3` |
-| monitor keep-out | no cells, no M1 to M5 | 0 cells over the 29 x 29 um box; placement and routing blockages in place | `top-run-3` |
-| SLVT share | at most 25% | 0.7% of slice cells, 1.3% of spine cells | `slice-run-3`, `top-run-3` |
-| static IR drop | 3% per rail (1% slice, 2% top) | slice passes its 1% in sign-off; top VDD 3.87% (27.1 mV) at the south-east slice, VSS not in one piece | `slice-run-3`, `top-run-3` |
-| cells | about 110,000 | about 186,300 (4 x 36,304 in the slices after their ECO stage, 41,120 in the spine after its tree) | `slice-run-3`, `top-run-3` |
+| slice utilisation | 53% | 52.5% after the ECO stage, on 140.7 x 117.9 um | `slice-run-4` |
+| outline ratio | about 1.6:1 | 389.4 x 243.8 um, 1.60:1 | `top-run-4`, `ci-4` |
+| channels | at most 10 um | 7.85 um between north and south slices | `top-run-4` |
+| pins on the spine-facing edge only | slice east edge | 507 of 507 on the east edge, M4 and M6 | `ci-4` |
+| monitor keep-out | no cells, no M1 to M5 | 0 cells over the 29 x 29 um box; placement and routing blockages in place | `top-run-4` |
+| SLVT share | at most 25% | 1.2% of slice cells after the ECO stage, 1.6% of spine cells | `slice-run-4`, `top-run-4` |
+| static IR drop | 3% per rail (1% slice, 2% top) | slice VDD 0.67% (4.7 mV) and VSS 0.66% in sign-off; top VDD 1.00% (7.0 mV) and VSS 1.40% (9.8 mV) with the bump plan, so at most 2.07% on one rail across both levels | `slice-run-4`, `top-run-4` |
+| cells | about 110,000 | about 188,700 (4 x 36,869 in the slices after their ECO stage, 41,246 in the spine after its tree) | `slice-run-4`, `top-run-4` |
 | line and branch coverage | 90% | top 99.8% and 99.7%, slice 99.6% and 99.5% | signoff `coverage` |
-| scan shift through every chain | every chain | 40 of 40 chains deliver on the final netlists of both levels, and 8 of 8 in the slice alone | `slice-run-3`, `top-run-3` |
+| scan shift through every chain | every chain | 40 of 40 chains deliver on the final netlists of both levels, and 8 of 8 in the slice alone; the scan inputs reach only scan flops and the slices' scan inputs | `slice-run-4`, `top-run-4` |
 | mutants | sign-off's bar | passed; 3 survivors, which the specification explains | signoff `mutants` |
 
 The cell count is well over the requirement's estimate. The specification's section on sizes gives
@@ -57,11 +59,11 @@ the reasons (the flip-flop predictor, the 16-to-1 crossbar payload, the response
 credit loops need, and the hold buffers that the clock trees call for), and no function was added or
 removed to move it.
 
-Open, in `signoff/pending` with their figures: the sign-off misses of both levels, the top level's
-detailed route and IR drop, and flat timing on extracted parasitics. The next runs give the top the
-slice's padding, density and routing adjustments and its ECO stage, rebuild both levels to the
-revised budget and the floorplan without the south row, and take the ECO stage through a second
-extraction.
+Open, in `signoff/pending` with their figures and causes: the sign-off misses of both levels and the
+flat hold across the slices' outputs. The next runs buffer the top's gated clock trees at their
+branching points, give the slice's `test_mode` the flow's multicycle as `scan_en` has, fix the
+arrival stage's long wires at placement, take the ECO stage's reroute to a clean end before it runs
+a second round, and rebuild the top against the views now committed.
 
 ## Using the repository
 
