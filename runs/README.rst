@@ -240,3 +240,33 @@ table give the tool's lines, the diagnosis and what followed.
      - 150 router violations
      - 41,246 of its own
      - 389.4 x 243.8 um
+   * - ``slice-run-4``
+     - ``lsq_slice``
+     - ECO stage (one round) and GDS, then a whole sign-off run (SIGNOFF FAIL)
+     - -649.3 (sign-off)
+     - -33.66 (sign-off)
+     - -83.5 (sign-off, 1,655 hold buffers from the ECO stage)
+     - not run
+     - 898 router violations after the ECO reroute; 160 LVS shorts (sign-off)
+     - 36,869
+     - 52.5%
+   * - ``top-run-4``
+     - ``lsq_top``
+     - finished by hand without the ECO stage, which stopped in its incremental global route, then a whole sign-off run
+     - -491.9 (sign-off)
+     - -131.1 (sign-off)
+     - -171.9 (sign-off)
+     - 26 guides kept
+     - 150 router violations; 6,128 DRC markers, 2 LVS shorts (sign-off)
+     - 41,251 of its own
+     - 389.4 x 243.8 um
+   * - ``flat-route-2``
+     - both, flat
+     - the routed slice after its ECO stage, the routed top without its ECO stage, extracted parasitics
+     - -649.3 (inside the slices); boundary at least +130.4
+     - -264.76
+     - -192.3 at the top's inputs; -39.8 slice to spine; at least +27.9 spine to slice
+     - not run
+     - not run
+     - about 188,700
+     - 389.4 x 243.8 um

@@ -109,3 +109,29 @@ before it, so one round makes the slice worse on every count but slew. The stage
 fit both levels' builds in one day. Before the ECO stage can help, its reroute has to end clean,
 which needs the cause of ``DRT-1231`` on a pin that the ECO did not touch, and the arrival stage's
 long wires need a fix at placement, where they met timing within 20 ps on the placer's estimate.
+
+Sign-off
+--------
+
+``signoff run signoff/lsq_slice.toml`` ran whole on the final database after the ECO stage, on commit
+4c3ca06::
+
+    PASS  lock, placement, size, grid, structure, crossings, design, equiv, parasitics, corners,
+          macros, exceptions, constrained, sdc, bench, coverage, gatesim, power, ir, mutants
+    OPEN  electrical   1 of 13 items passed (344 pins over the slew limit at SS)
+    OPEN  slack        29 of 36 items passed
+            fail setup/func/SS: -0.64932 ns (at least 0), u_input/fill_miss_q$_SDFF_PN0_/QN to
+            u_bank/g_data[0].u_data/u_macro/wd_in[44]; 328 of 11804 endpoints miss
+            fail hold/func/FF: -0.083517 ns (at least 0), u_drain/drain_data[39]$_DFFE_PP_/QN to
+            u_bank/g_data[0].u_data/u_macro/wd_in[39]; 3 of 11804 endpoints miss
+    OPEN  lvs          5 of 7 items passed (160 shorts)
+    OPEN  clocks       5 of 10 items passed (port-register skew 75.3 ps at SS)
+    OPEN  drc          2 of 10 items passed
+    OPEN  routing      4 of 35 items passed
+
+The static drop passed the slice's 1% at 0.67% on VDD and 0.66% on VSS, and gate-level simulation
+passed 24 of 24 on the synthesized and the final netlist. Every miss comes from the ECO stage's
+reroute or stands behind it, and ``signoff/pending`` gives each with its figure. The scan shift
+simulation delivered all 8 chains of the final netlist, and the scan input check passed on it. The
+project's layout script read 36,869 cells, 52.5% utilisation with the macros and an SLVT share of
+1.2% after the ECO stage.

@@ -188,7 +188,14 @@ the run (see below), so its crossing and exception results mix two versions of t
     FAIL  grid         7 of 8 items passed (the pending row of top-run-3's south row no longer fails)
     FAIL  ir           2 of 3 items passed (the pending row of top-run-3's drop no longer fails)
     FAIL  exceptions   1 of 3 items passed
-    OPEN  macros, electrical, slack, lvs, clocks, routing
+    OPEN  macros, electrical, slack, lvs, clocks, routing, drc, levels, record
+    SIGNOFF FAIL lsq_top (not signed off): 18 passed; failed: crossings, grid, ir, exceptions; open:
+    macros, routing, drc, lvs, slack, clocks, electrical, levels, record
+
+The DRC deck found 6,128 judged markers in 10 rules over 195 of 975 windows, against 33,626 in
+``top-run-3``: the 33,393 V6 spacing markers at the rails' via stacks are gone with the cut pitch, and
+most of what is left is V1 enclosure by M2 and M3 corner spacing, the worst of it inside the
+south-east slice's layout, the kinds that the slice's ECO reroute left.
 
 The grid is in one piece and the static drop with the bump plan came to 1.00% on VDD (6.97 mV) and
 1.40% on VSS (9.81 mV) against the top's 2%, from 3.87% in ``top-run-3``, so both pending rows were
