@@ -206,3 +206,13 @@ The functional mode's cut path from the ``scan_in`` ports made those ports async
 crossing check, which wants a listed scheme for each. A scan input is not a crossing, so the
 functional mode now gives those ports the same nine-cycle setup and launch-edge hold that the flow
 gives them, which keeps them synchronous, with the same written reason.
+
+With that constraint, the two groups passed on the same database
+(``signoff run signoff/lsq_top.toml --only crossings,exceptions``, commit 1cef202)::
+
+    PASS  crossings    3 of 3 items passed, 81 s
+    PASS  exceptions   3 of 3 items passed, 905 s
+
+The project's checks on the final netlists passed: the scan shift simulation delivered all 40 chains
+of the top with the slices' netlists in place (1,678 shift cycles), and the scan input check found the
+40 ``scan_in`` ports reaching 8 spine scan flops and 32 slice scan inputs alone.
