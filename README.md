@@ -80,7 +80,7 @@ platform, Verilator, Icarus Verilog, OpenSTA and KLayout. `make model` also need
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make signoff` | every level to GDS, the whole sign-off runs, then the project's flat timing, scan shift, layout and reset checks on the final databases |
 | `make check-flat-timing FLAT_MODE=func FLAT_CORNER=SS` | flat timing of both levels in one mode and corner |
-| `make check-scan-shift`, `make check-layout`, `make check-reset-x` | the project's scan shift, layout figures and four-state reset checks (`CHECKS_STAGE` names the database) |
+| `make check-scan-shift`, `make check-scan-inputs`, `make check-layout`, `make check-reset-x` | the project's scan shift, scan input structure, layout figures and four-state reset checks (`CHECKS_STAGE` names the database) |
 
 ## Contents
 
