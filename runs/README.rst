@@ -242,7 +242,7 @@ table give the tool's lines, the diagnosis and what followed.
      - 389.4 x 243.8 um
    * - ``slice-run-4``
      - ``lsq_slice``
-     - ECO stage (one round) and GDS, then a whole sign-off run (SIGNOFF FAIL)
+     - ECO stage (one round) and GDS, then a whole sign-off run (SIGNOFF OPEN, every miss on the pending list)
      - -649.3 (sign-off)
      - -33.66 (sign-off)
      - -83.5 (sign-off, 1,655 hold buffers from the ECO stage)

@@ -128,6 +128,17 @@ Sign-off
     OPEN  clocks       5 of 10 items passed (port-register skew 75.3 ps at SS)
     OPEN  drc          2 of 10 items passed
     OPEN  routing      4 of 35 items passed
+    OPEN  rtl          3 of 6 items passed, 3355 s
+    SIGNOFF OPEN lsq_slice (not signed off): 20 passed; open: rtl, routing, drc, lvs, slack, clocks,
+    electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every failing group is on the pending list, so the verdict is open rather than failed. The
+comparison with the RTL gave the same counts as in ``slice-run-3``. Of its 672 differing registers, 495
+are the age matrix's ``upper`` bits, which the check pairs by name with the wrong RTL bits: the matrix
+stores only its upper triangle, and synthesis trims the undriven low bits of each row and renumbers
+the rest, so row i's flops are named ``upper[i][0]`` to ``upper[i][30-i]``. The 134 RTL registers
+without a partner and the 33 netlist registers without one include ``e3_select_q`` bits on both sides,
+which looks like the same renumbering. The rest has not been traced.
 
 The static drop passed the slice's 1% at 0.67% on VDD and 0.66% on VSS, and gate-level simulation
 passed 24 of 24 on the synthesized and the final netlist. Every miss comes from the ECO stage's

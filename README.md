@@ -21,9 +21,9 @@ The design is **not signed off**. Both levels were built again from an empty bui
 b1a1376 and the commits up to 4c3ca06 (`slice-run-4`, `top-run-4`), and both have a routed database, a
 GDS and a whole sign-off run on record. The slice routed clean in five passes, but its ECO stage made
 it worse: the reroute of the changed nets stopped twice on a pin without access points (`DRT-1231`)
-and ended after two passes with 898 violations, and the slice fails sign-off on timing (-649.3 ps on
+and ended after two passes with 898 violations, and the slice's sign-off run is open (every miss on the pending list) on timing (-649.3 ps on
 fill paths into a data macro and on the arrival stage's long wires), slew, clock skew and slew, DRC,
-routing and LVS. The top now takes a denser M7, M8 and M9 grid, padded cells and the slices' clocks
+routing, LVS and the comparison with the RTL. The top now takes a denser M7, M8 and M9 grid, padded cells and the slices' clocks
 balanced with the spine's (hold buffers after the tree 3,488 instead of 5,621), and its detailed route
 left 150 violations after thirteen passes, against 2,382 after nine before. Its ECO stage stopped in
 the incremental global route, so the top was finished by hand from its routed database and fails
