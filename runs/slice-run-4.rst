@@ -105,8 +105,9 @@ extraction after the reroute showed the slice worse than before the stage::
     eco after round 1: setup -649.3 ps, hold -83.5 ps, setup TNS -37325.2 ps, 366 slew, 3 capacitance
 
 The two-pass reroute leaves the changed nets with detours and shorts, and the repairs were timed
-before it, so one round makes the slice worse on every count but slew. The stage ran one round, to
-fit both levels' builds in one day. Before the ECO stage can help, its reroute has to end clean,
+before it, so one round made setup worse (-511.3 to -649.3 ps) and left 898 router violations, while
+hold, slew and capacitance improved. The stage ran one round, because each reroute took about half
+an hour with its retries. Before the ECO stage can help, its reroute has to end clean,
 which needs the cause of ``DRT-1231`` on a pin that the ECO did not touch, and the arrival stage's
 long wires need a fix at placement, where they met timing within 20 ps on the placer's estimate.
 
