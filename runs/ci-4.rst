@@ -22,3 +22,12 @@ placement that CI stops at. It passed on both levels' placed databases of this b
 must, on a copy of the placed slice with a gate hung on ``scan_in[0]``::
 
     FAIL scan inputs: scan_in[0] to scan_case_gate/A (AND2x2_ASAP7_75t_R) is not a scan input
+
+The same command on a fresh clone of commit b1fd4c3, after both levels' sign-off runs, with the scan
+data ports' multicycle constraint in the functional mode and the slice views of ``slice-run-4``,
+printed ``10 passed, 0 failed`` after 736 s, with nothing else running. Its early top check counted
+the new constraint among the timed exceptions::
+
+    PASS  constrained  19 of 19 items passed, 90 s
+    PASS  exceptions   3 of 3 items passed, 90 s
+    figures: timed_endpoints=20954 exceptions=8 excepted_endpoints=76 max_delays_ns=11.111 multicycles=17

@@ -31,7 +31,7 @@ sign-off mainly on the ingress queues' gated clocks, whose unbuffered H-trees of
 registers some 210 ps late. Flat timing of both levels on extracted wires keeps every spine-to-slice
 and slice-to-spine setup path above +130 ps and every spine-to-slice hold path above +27 ps, while
 slice-to-spine hold misses by up to 39.8 ps (`flat-route-2`). The RTL is frozen at commit 2c52b51, and
-CI passes on a clean checkout (`ci-4`, commit 4c3ca06). Every figure rests on the memories'
+CI passes on a clean checkout (`ci-4`, last on commit b1fd4c3). Every figure rests on the memories'
 typical-only views, and figures before extraction on the placer's or the global router's estimate, so
 they are estimates.
 
