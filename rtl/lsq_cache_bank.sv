@@ -62,7 +62,6 @@ module lsq_cache_bank (
   logic        lookup_load_q;
   logic [17:0] lookup_tag_q;
   logic [5:0]  lookup_set_q;
-  logic        lookup_half_q;
   logic [1:0]  hit;
   logic [63:0] hit_data;
 
@@ -131,7 +130,6 @@ module lsq_cache_bank (
     lookup_load_q <= lookup_load;
     lookup_tag_q <= access_addr[31:14];
     lookup_set_q <= access_addr[13:8];
-    lookup_half_q <= access_addr[13];
   end
 
   // tag compare and way select
@@ -139,7 +137,7 @@ module lsq_cache_bank (
     assign hit[w] = valid_q[lookup_set_q][w] && (tag_out[w][17:0] == lookup_tag_q);
   end
 
-  assign hit_data = hit[1] ? data_out[{1'b1, lookup_half_q}] : data_out[{1'b0, lookup_half_q}];
+  assign hit_data = hit[1] ? data_out[{1'b1, lookup_set_q[5]}] : data_out[{1'b0, lookup_set_q[5]}];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -34,7 +34,8 @@ module lsq_ingress
 
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0] valid_next;
-  logic [ENTRIES-1:0] free;
+  logic [ENTRIES-1:0] free_next;
+  logic [ENTRIES-1:0] write_select;
   logic [ENTRIES-1:0] write;
   logic               arriving;
   logic [ENTRIES-1:0] entry_clk;
@@ -44,17 +45,19 @@ module lsq_ingress
   logic [SLICES-1:0][ENTRIES-1:0] candidate_next;
 
   // allocation of the lowest free entry
+  // The entry is chosen a cycle ahead from the next valid bits, so that req_valid, which arrives
+  // late in the cycle, reaches the clock gate enables through one gate.
   always_comb begin
-    free = '0;
+    free_next = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (!valid[i]) begin
-        free = '0;
-        free[i] = 1'b1;
+      if (!valid_next[i]) begin
+        free_next = '0;
+        free_next[i] = 1'b1;
       end
     end
   end
 
-  assign write = free & {ENTRIES{req_valid && req_ready}};
+  assign write = write_select & {ENTRIES{req_valid}};
 
   // an entry is a candidate for its slice while its slot is in flight, so
   // an entry of a slot not in flight leaves without being offered
@@ -82,9 +85,11 @@ module lsq_ingress
     if (!rst_n) begin
       candidate <= '0;
       req_ready <= 1'b0;
+      write_select <= '0;
     end else begin
       candidate <= candidate_next;
       req_ready <= !(&valid_next);
+      write_select <= free_next;
     end
   end
 

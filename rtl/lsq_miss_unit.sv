@@ -132,12 +132,12 @@ module lsq_miss_unit
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       miss_valid <= 1'b0;
-      stat_miss <= 1'b0;
     end else begin
       miss_valid <= allocate_grant;
-      stat_miss <= allocate_grant;
     end
   end
+
+  assign stat_miss = miss_valid;
 
   always_ff @(posedge clk) begin
     if (allocate_grant) begin

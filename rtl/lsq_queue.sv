@@ -99,7 +99,7 @@ module lsq_queue
   logic [N-1:0]     issued_q;
   logic [N-1:0]     ready_q;
   logic [N-1:0]     wait_dependence_q;
-  logic [1:0]       wait_fill_q [N];
+  logic [N-1:0][1:0] wait_fill_q;
   logic [N-1:0]     entry_gen;
   logic [7:0]       entry_token [N];
   logic [31:3]      entry_addr [N];
@@ -585,9 +585,11 @@ module lsq_queue
     end
   end
 
+  // the arrival report shares the bank stage's token register
+  assign arr_token = e4_token_q;
+  assign arr_gen = e4_gen_q;
+
   always_ff @(posedge clk) begin
-    arr_token <= e3_token_q;
-    arr_gen <= e3_gen_q;
     evt_overflow <= e3_overflow_q;
     evt_token <= e3_overflow_q ? {e3_overflow_slot_q, 5'd0} : picked_token;
     evt_gen <= e3_overflow_q ? e3_overflow_gen_q : picked_gen;
