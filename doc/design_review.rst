@@ -291,7 +291,7 @@ is fixed at its cause, and the run named last shows the result.
      - The slice's netlist differed from its RTL in 775 registers, 495 of
        them the age matrix, whose rows synthesis had renumbered.
      - serious
-     - The age matrix is a packed array (the one change to the RTL since its
+     - The age matrix is a packed array (a change to the RTL since its
        freeze, recorded in the specification).
      - ``slice-run-5`` sign-off ``rtl``
    * - LR-7

@@ -1363,7 +1363,7 @@ RTL freeze
 The RTL was frozen at commit 2c52b51. Coverage is part of the checks run on
 every landing. A later change to the RTL needs a reason from a report, a
 review finding or a failing test, and a change to the architecture is reviewed
-as the plan was. One change has been made since the freeze.
+as the plan was. Three changes have been made since the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -1380,3 +1380,22 @@ as the plan was. One change has been made since the freeze.
        sign-off comparison of the slice's netlist with its RTL paired 495
        registers with the wrong bits of the RTL (``slice-run-4``). Packed,
        every stored bit keeps one register name on both sides.
+   * - 37615cd
+     - The ingress queue chooses the entry of the next write a cycle ahead
+       from the next valid bits (``write_select``), and ``req_valid`` meets
+       it in one AND gate ahead of each entry's clock gate. The function is
+       unchanged.
+     - The entry clock gate's enable missed setup at SS by 10.6 ps
+       (``top-run-5``). ``req_valid`` arrives 555 ps into the cycle and
+       passed four gates, while the gate's clock pin sits at the root of its
+       gated subtree, about 330 ps ahead of the registers behind it.
+   * - 37615cd
+     - The slice's arrival report takes its token and generation from the
+       bank stage's registers, the miss count from the miss request
+       register, and the bank's half select from the set register, instead
+       of equal copies of each. ``wait_fill_q`` is a packed array. The
+       function is unchanged.
+     - Synthesis merged each copy with its equal, and the sign-off
+       comparison of the slice's netlist with its RTL could not pair 10
+       outputs and 97 registers through the merged and transposed names
+       (``slice-run-7``).

@@ -87,7 +87,7 @@ proc repair_round {round} {
     remove_fillers
     global_route -start_incremental
     # edits of the level's own, named by its ECO script
-    if {[info exists ::eco_edits]} {
+    if {$round == 1 && [info exists ::eco_edits]} {
         $::eco_edits
     }
     repair_design -verbose
@@ -170,6 +170,14 @@ if {[clean] && ![info exists ::eco_edits]} {
     file mkdir $::env(ECO_RESULTS)
     write_db $::env(ECO_RESULTS)/6_1_fill.odb
 } else {
-    repair_round 1
+    # A further round, where the level allows one, repairs what the reroute of the first left, such as
+    # the slew of nets that a full reroute after DRT-1231 made longer (10 pins at the top, top-run-5).
+    set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        if {$round > 1 && [clean]} {
+            break
+        }
+        repair_round $round
+    }
 }
 write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc

@@ -8,4 +8,5 @@ set ::env(ECO_HOLD_MARGIN) 8
 set ::env(ECO_SETUP_MARGIN) 0
 set ::env(ECO_ROUTE_PASSES) 10
 set ::env(ECO_CONGESTION_ITERATIONS) 30
+set ::env(ECO_ROUNDS) 2
 source flow/common/eco.tcl
