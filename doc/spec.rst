@@ -1382,13 +1382,16 @@ as the plan was. Three changes have been made since the freeze.
        every stored bit keeps one register name on both sides.
    * - 37615cd
      - The ingress queue chooses the entry of the next write a cycle ahead
-       from the next valid bits (``write_select``), and ``req_valid`` meets
-       it in one AND gate ahead of each entry's clock gate. The function is
-       unchanged.
+       from the next valid bits (``write_select``), and that entry's clock
+       gate is enabled by ``write_select`` alone, so the entry captures the
+       pins in every cycle until it is written. A free entry's fields are
+       never read, and what the ports see is unchanged.
      - The entry clock gate's enable missed setup at SS by 10.6 ps
-       (``top-run-5``). ``req_valid`` arrives 555 ps into the cycle and
-       passed four gates, while the gate's clock pin sits at the root of its
-       gated subtree, about 330 ps ahead of the registers behind it.
+       (``top-run-5``). ``req_valid`` arrives 555 ps into the cycle, while
+       the gate's clock pin sits at the root of its gated subtree, about
+       330 ps ahead of the registers behind it. With ``req_valid`` through
+       one gate to the enable, the miss was still 9.3 ps at global routing
+       (``top-trial-4``).
    * - 37615cd
      - The slice's arrival report takes its token and generation from the
        bank stage's registers, the miss count from the miss request

@@ -44,9 +44,7 @@ module lsq_ingress
   logic [SLICES-1:0][ENTRIES-1:0] candidate;
   logic [SLICES-1:0][ENTRIES-1:0] candidate_next;
 
-  // allocation of the lowest free entry
-  // The entry is chosen a cycle ahead from the next valid bits, so that req_valid, which arrives
-  // late in the cycle, reaches the clock gate enables through one gate.
+  // allocation of the lowest free entry, chosen a cycle ahead from the next valid bits
   always_comb begin
     free_next = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
@@ -118,6 +116,9 @@ module lsq_ingress
   end
 
   // entry storage, written from the pins
+  // The entry chosen for the next write captures the pins in every cycle, valid or not, because
+  // req_valid arrives too late for the clock gate's enable, whose clock pin sits at the root of the
+  // entry's gated tree. A free entry's fields are never read.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic        stored_store;
     logic [31:3] stored_addr;
@@ -128,7 +129,7 @@ module lsq_ingress
 
     lsq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write[i]),
+      .enable      (write_select[i]),
       .test_enable (test_mode),
       .gated_clk   (entry_clk[i])
     );
