@@ -332,3 +332,21 @@ is fixed at its cause, and the run named last shows the result.
      - minor
      - The ECO stage drops the middle point of such an end.
      - ``slice-run-6``
+   * - LR-13
+     - An ingress entry's clock gate took ``req_valid`` through four gates
+       as its enable, and its clock pin sits about 330 ps ahead of the
+       registers that it clocks, so the 555 ps input budget left it 10.6 ps
+       short at SS.
+     - serious
+     - The entry of the next write is chosen a cycle ahead and alone
+       enables its gate (a change to the RTL since its freeze, recorded in
+       the specification).
+     - ``top-trial-4``; ``top-run-6`` sign-off ``slack``
+   * - LR-14
+     - Three slice registers had equal copies that synthesis merged, and
+       ``wait_fill_q`` was unpacked, so the comparison of the slice's
+       netlist with its RTL left 10 outputs and 97 registers unpaired.
+     - minor
+     - The copies are removed and ``wait_fill_q`` packed (a change to the
+       RTL since its freeze, recorded in the specification).
+     - ``slice-run-8`` sign-off ``rtl``
