@@ -360,3 +360,13 @@ table give the tool's lines, the diagnosis and what followed.
      - 0 router violations, 0 DRC markers, no LVS fault (sign-off)
      - 37,335
      - 51.4%
+   * - ``top-trial-4``
+     - ``lsq_top``
+     - global routing with repair, twice, against the views of ``slice-run-7``
+     - -5.7, then +0.06 after repair
+     - -0.009, then 0.0 after repair
+     - +5.0 after repair
+     - 0
+     - not run
+     - not counted
+     - 389.4 x 243.8 um
