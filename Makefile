@@ -83,8 +83,10 @@ $(STAMPS)/slice_synth: FORCE
 	$(call stamp,$(RTL_FILES) constraints/lsq_slice.func.sdc constraints/lsq_slice.budget.tcl \
 		flow/lsq_slice/config.mk flow/lsq_slice/setup.tcl,$(FLOW_HOME) $(RTL_FILES) $(DONT_USE) $(SYNTH_DONT_USE))
 
-$(STAMPS)/slice_floorplan: $(STAMPS)/slice_synth FORCE
-	$(call stamp,$(STAMPS)/slice_synth flow/lsq_slice/floorplan.tcl flow/lsq_slice/macros.tcl \
+# Synthesis reads every RTL file, the spine's too, so the stages after it follow the content of its
+# netlist instead of its inputs, and a change to the spine alone leaves the slice's layout as it is.
+$(STAMPS)/slice_floorplan: $(SLICE_RESULTS)/1_synth.odb FORCE
+	$(call stamp,$(SLICE_RESULTS)/1_2_yosys.v flow/lsq_slice/floorplan.tcl flow/lsq_slice/macros.tcl \
 		flow/lsq_slice/pdn.tcl flow/lsq_slice/scan_swap.tcl flow/common/tracks.tcl flow/common/scan.tcl)
 
 $(STAMPS)/slice_gp: $(STAMPS)/slice_floorplan FORCE
