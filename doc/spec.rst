@@ -45,7 +45,7 @@ and the spine is the top level's own logic.
      - ``lsq_slice``
      - ``signoff/lsq_slice.toml``
      - queue, age matrix, comparators, predictor, bank
-     - 37,335 placed (``slice-run-6``)
+     - 37,705 placed (``slice-run-8``)
      - 7
 
 The cell counts replace the plan's and are derived in `Sizes and margins`_.
@@ -1078,7 +1078,7 @@ the dummy loads that the tree builder leaves for balance and the memories' own
 clock buffers. The other repair buffers are those of the repair after
 placement, the port buffers and those of timing repair.
 
-.. list-table:: Slice cells by stage (``slice-run-5`` and ``slice-run-6``)
+.. list-table:: Slice cells by stage (``slice-run-8``)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -1090,33 +1090,33 @@ placement, the port buffers and those of timing repair.
      - taps and end caps
      - total with 7 macros
    * - synthesized
-     - 32,345
+     - 32,401
      -
      -
      -
      -
-     - 32,353
+     - 32,409
    * - placed, after scan
-     - 29,054
+     - 29,195
      -
      -
-     - 3,125
+     - 3,440
      - 2,525
-     - 34,711
+     - 35,168
    * - after the tree
-     - 29,053
-     - 1,249
-     - 1,185
-     - 3,133
+     - 29,195
+     - 1,248
+     - 1,119
+     - 3,444
      - 2,525
-     - 37,152
+     - 37,539
    * - final
-     - 29,053
-     - 1,256
-     - 1,325
-     - 3,169
+     - 29,195
+     - 1,255
+     - 1,255
+     - 3,467
      - 2,525
-     - 37,335
+     - 37,705
 
 .. list-table:: Top cells of its own by stage (``top-run-5``)
    :header-rows: 1
@@ -1304,9 +1304,8 @@ checks its outcome, not only that the run ends.
        interface's limit. The read returns the reset value of ``CTRL`` and the
        write is answered OKAY and takes effect.
 
-The sign-off mutant draws leave four mutants alive, three in the top's draw
-and one in the slice's, and no test at the register-transfer level can kill
-them.
+The sign-off mutant draws leave four mutants alive, two in the top's draw and
+two in the slice's, and no test at the register-transfer level can kill them.
 
 .. list-table::
    :header-rows: 1
@@ -1314,10 +1313,6 @@ them.
 
    * - mutant
      - why it survives
-   * - reset of ``wait_fill_q`` lost in ``lsq_queue``
-     - the bit reaches the rest of the design only through ``ready_q`` of a
-       valid entry, and both bits are written afresh whenever an entry is
-       allocated, while ``valid_q`` still resets
    * - clock of one request buffer entry's clock gate inverted
      - the entry's inputs come from rising-edge registers only, so the value
        caught half a cycle early is the same, and the entry is never read in
@@ -1335,6 +1330,15 @@ them.
        bit, and no select of its old contents is read, because a freed entry
        is not allocated in the cycle after its release; only timed
        gate-level simulation would show it
+   * - reset of the miss request register ``miss_valid`` lost, in the slice's
+       draw
+     - the register then takes a miss granted in the slice's first reset
+       cycle, which the register would otherwise clear, and presents it in
+       the second; the spine enters reset two cycles before the slice, since
+       it registers the core reset once more for each slice, and a reset
+       lasts at least 4 cycles, so the L2 arbiter and the miss counter are
+       still in reset when the request arrives, and every later cycle of the
+       slice's reset grants no miss
 
 Model check
 ===========
