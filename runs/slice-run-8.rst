@@ -72,7 +72,7 @@ registers had kept it searching for about 3,100 s.
      - +1.7 ps
      - +6.2 ps (``u_queue/replay_mask_q[0]``)
    * - clock slew at TT, port-register skew, insertion delay
-     -
+     - passed
      - 38.3 ps, 20.2 ps, 299 ps
    * - static drop, VDD and VSS
      - 0.67%, 0.66%
