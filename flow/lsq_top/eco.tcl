@@ -10,5 +10,40 @@ set ::env(ECO_HOLD_MARGIN) 8
 set ::env(ECO_SETUP_MARGIN) 3
 set ::env(ECO_ROUTE_PASSES) 10
 set ::env(ECO_CONGESTION_ITERATIONS) 30
-set ::env(ECO_ROUNDS) 2
+
+# strong drivers for the spine's broadcasts
+# A register's inverter that drives one bit to all four slices stands at one end of some 200 um of wire
+# (59 fF). The global router's estimate read those nets within the slew limit, so the repair at global
+# routing and the ECO's own repair_design, which judges its fixes on that estimate, left them at up to
+# 367 ps on the extracted wires (15 pins, top-run-6). Each driver over 300 ps on the extracted wires is
+# replaced by an LVT inverter or buffer of at least twice its drive. A second round in the same session
+# stopped in repair_design on a net whose global route no longer reached its pins (RSZ-0074, top-run-6).
+proc strengthen_slow_drivers {} {
+    set sizes {INV {4 5 6 8 11 13} BUF {4 5 6f 8 10 12 16f 24}}
+    set changed 0
+    foreach pin [get_pins -hierarchical -filter "direction == output"] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= 300.0} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(INV|BUF)x(\d+)[a-z]*_ASAP7_75t_(R|L|SL)$} $master -> function drive vt]} {
+            puts "eco: [get_full_name $pin] ($master) at [format %.1f $slew] ps is not an inverter or buffer, left to repair_design"
+            continue
+        }
+        foreach size [dict get $sizes $function] {
+            if {[string trimright $size f] >= 2 * $drive} {
+                break
+            }
+        }
+        set stronger ${function}x${size}_ASAP7_75t_L
+        replace_cell $cell [lindex [get_lib_cells */$stronger] 0]
+        puts "eco: [get_full_name $pin] at [format %.1f $slew] ps, $master replaced by $stronger"
+        incr changed
+    }
+    puts "eco: $changed slow drivers replaced"
+}
+set ::eco_edits strengthen_slow_drivers
+
 source flow/common/eco.tcl
