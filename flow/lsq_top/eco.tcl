@@ -47,3 +47,46 @@ proc strengthen_slow_drivers {} {
 set ::eco_edits strengthen_slow_drivers
 
 source flow/common/eco.tcl
+
+# last router violations
+# The reroute left 2 violations on M3 where signal wires pass the spine's VSS via stacks, one of them a
+# short (top-run-6). The signal nets that the router's report names lose their wires and are routed
+# again within their guides, and the database is written again.
+proc reroute_violating_nets {report} {
+    if {![file exists $report]} {
+        puts "eco: no reroute report, so no violations to route again"
+        return
+    }
+    set block [ord::get_db_block]
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {line sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+        foreach source $sources {
+            if {![regexp {^net:(.+)$} $source -> name]} {
+                continue
+            }
+            set net [$block findNet [string map {\\ {}} $name]]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    puts "eco: [dict size $nets] nets named by the router's last violations: [dict keys $nets]"
+    if {[dict size $nets] == 0} {
+        return
+    }
+    remove_fillers
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    route $::env(REPORTS_DIR)/eco_route_drc_last.rpt
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    source flow/common/wire_ends.tcl
+    write_db $::env(ECO_RESULTS)/6_1_fill.odb
+}
+reroute_violating_nets $::env(REPORTS_DIR)/eco_route_drc_1.rpt
