@@ -350,3 +350,20 @@ is fixed at its cause, and the run named last shows the result.
      - The copies are removed and ``wait_fill_q`` packed (a change to the
        RTL since its freeze, recorded in the specification).
      - ``slice-run-8`` sign-off ``rtl``
+   * - LR-15
+     - The spine's registers drive each broadcast bit to all four slices
+       through an ``INVx3`` over 66 fF, which the global router's estimate
+       read within the slew limit, so neither repair touched them and 15
+       pins reached 367 ps on the extracted wires.
+     - minor
+     - The top's ECO stage replaces each driver over 300 ps on the extracted
+       wires with an LVT inverter or buffer of twice the drive.
+     - ``top-run-6`` sign-off ``electrical``
+   * - LR-16
+     - Cells are placed under the via stacks from the spine's rails to its
+       M7 straps, and two nets whose pins are reachable only on M3 there end
+       in a short and a spacing fault to VSS that rerouting does not clear.
+     - serious
+     - None yet. The next top run keeps cells out from under the strap via
+       stacks.
+     - ``top-run-6`` sign-off ``routing`` and ``lvs`` (open)

@@ -8,7 +8,7 @@ hardened slice ``lsq_slice`` around its own spine logic. Its ports, protocols
 and registers are given in *Estella-LSQ interface*, and its floorplan and
 budgets in *Estella-LSQ specification*. Positions below are in um from the
 block's south-west corner in orientation R0 and are read from the final
-database of ``top-run-4``.
+database of ``top-run-6``.
 
 Outline and orientation
 =======================
@@ -60,9 +60,10 @@ or M7, 0.400 um deep from the edge (M5 pins 24 nm wide, M7 pins 32 nm). Along
 the edge the pins take alternate M5 tracks and alternate M7 tracks, which
 gives four M5 and three M7 pins in each 384 nm, so each group below mixes the
 two layers. Within a group the pins run by bit index, with bit 0 of all the
-group's buses first. North pins lie at y = 243.410 to 243.810 um and south pins
-at y = 0 to 0.400 um. Each range gives the centres of the group's first and
-last pins.
+group's buses first. The slots skip the spine's supply strap pairs on M7 with
+0.4 um to spare, so a group may span a gap. North pins lie at y = 243.410 to
+243.810 um and south pins at y = 0 to 0.400 um. Each range gives the centres of
+the group's first and last pins.
 
 .. list-table:: North edge, west to east
    :header-rows: 1
@@ -79,40 +80,40 @@ last pins.
    * - ``rsp0_*``
      - 73
      - 178.128
-     - 182.096
+     - 183.852
    * - ``req1_*``
      - 125
-     - 182.124
-     - 188.940
+     - 183.888
+     - 190.672
    * - ``rsp1_*``
      - 73
-     - 189.008
-     - 192.972
+     - 190.764
+     - 194.700
    * - ``blk_valid``, ``blk_ready``, ``blk_cmd``, ``blk_slot``,
        ``blk_store_mask``
      - 39
-     - 192.976
-     - 195.084
+     - 194.768
+     - 198.608
    * - ``blk_evt_*``
      - 24
-     - 195.152
-     - 196.428
+     - 198.636
+     - 199.888
    * - ``req2_*``
      - 125
-     - 196.432
-     - 203.244
+     - 199.980
+     - 206.796
    * - ``rsp2_*``
      - 73
-     - 203.340
-     - 207.276
+     - 206.800
+     - 210.768
    * - ``req3_*``
      - 125
-     - 207.312
-     - 214.096
+     - 210.828
+     - 219.468
    * - ``rsp3_*``
      - 73
-     - 214.188
-     - 218.124
+     - 219.472
+     - 223.440
 
 ``clk`` sits at the middle of the south edge. The core-domain groups run west
 from it and the AXI-domain groups east, each starting next to the clock and
@@ -159,29 +160,29 @@ running outward.
      -
    * - ``axi_clk``
      - 1
-     - M5
-     - 195.228
+     - M7
+     - 196.560
      -
    * - ``axi_rst_n``
      - 1
-     - M7
-     - 195.280
+     - M5
+     - 196.572
      -
    * - ``test_mode``
      - 1
      - M5
-     - 195.324
+     - 196.668
      -
    * - ``scan_out[39:0]``, bit 39 to the east
      - 40
      - M5, M7
-     - 195.408
-     - 197.532
+     - 196.688
+     - 198.864
    * - ``s_axi_*``
      - 106
      - M5, M7
-     - 197.584
-     - 203.344
+     - 198.876
+     - 204.636
 
 The positions are fixed by the top's floorplan step from the port names, and
 the slices' pin order by the slice's floorplan step, which all copies share.
@@ -311,28 +312,23 @@ is outside this budget.
      - value
      - run
    * - power of the spine, TT, bench run ``test=workload``
-     - 15.0 mW
-     - ``top-run-4`` sign-off
+     - 15.2 mW
+     - ``top-run-6`` sign-off
    * - power of one slice, TT, the same run's activity in ``u_slice0``
-     - 36.6 mW, more than half of it in the memories
-     - ``slice-run-4`` sign-off
+     - 36.5 mW, more than half of it in the memories
+     - ``slice-run-8`` sign-off
    * - power of one block, spine and four slices
-     - about 161 mW, about 2.6 W for sixteen
-     - sum of the two rows above
+     - 161.4 mW, about 2.6 W for sixteen
+     - ``top-run-6`` sign-off
    * - slice drop, VDD and VSS
      - 0.67% and 0.66%
-     - ``slice-run-4`` sign-off
-   * - top drop with the spine's current, VDD and VSS
-     - 1.00% and 1.40%
-     - ``top-run-4`` sign-off
-   * - top drop of the grid with 36.4 mW drawn by each slice, VDD
-     - 1.44%
-     - ``top-run-4``, analysis of the floorplan's grid
+     - ``slice-run-8`` sign-off
+   * - top drop with the bump plan and each slice drawing its own run's power, VDD and VSS
+     - 1.20% and 1.17%
+     - ``top-run-6`` sign-off
 
-The top's sign-off analysis counts the slices as drawing no current, because
-their timing models carry no power, and the floorplan's analysis counts the
-slices alone. No analysis yet combines the two, so the top's share of the drop
-with the whole block's current has not been measured.
+The top's analysis draws each slice's current from its own sign-off run, so the
+two levels' drops add to at most 1.87% on one rail against the 3% limit.
 
 Monitor keep-out
 ================

@@ -39,7 +39,7 @@ and the spine is the top level's own logic.
      - ``lsq_top``
      - ``signoff/lsq_top.toml``
      - ``lsq_spine``, ``u_slice0`` to ``u_slice3``
-     - 43,245 of its own, placed (``top-run-5``)
+     - 43,048 of its own, placed (``top-run-6``)
      - 28 in the slices
    * - slice
      - ``lsq_slice``
@@ -952,9 +952,11 @@ only the shortest and longest clock paths behind the slice's pin (214 and
 274 ps at SS in ``slice-run-6``), and the tree builder balances the pin to the
 longest. The flow therefore delays each slice's pin, where needed, until the
 pin's arrival plus the slice's mean register latency (308.3 ps at SS) is
-within 10 ps of the spine's mean arrival. In ``top-run-5`` no delay was needed,
-and the slices' registers stood 4 to 21 ps behind the spine's mean arrival of
-561.8 ps.
+within 10 ps of the spine's mean arrival. In ``top-run-6`` three slices needed
+no delay and stood within 6 ps of the spine's mean arrival of 551.7 ps, while
+``u_slice3``, just over 10 ps early, took one delay buffer and stands 45 ps late.
+The step is a whole buffer, so a pin is delayed only when that brings it
+nearer; the flow does not yet apply that rule.
 
 Each clock gate's subtree is buffered at every branching point of 20 um or
 more, and the tree step stops if a net below a gate drives more than 8
@@ -1118,7 +1120,7 @@ placement, the port buffers and those of timing repair.
      - 2,525
      - 37,705
 
-.. list-table:: Top cells of its own by stage (``top-run-5``)
+.. list-table:: Top cells of its own by stage (``top-run-6``)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -1130,39 +1132,39 @@ placement, the port buffers and those of timing repair.
      - taps and end caps
      - total with 4 slices
    * - synthesized
-     - 33,892
+     - 33,714
      -
      -
      -
      -
-     - 33,896
+     - 33,718
    * - placed, after scan
-     - 30,917
+     - 30,786
      -
      -
-     - 3,713
+     - 3,751
      - 3,728
-     - 38,362
+     - 38,269
    * - after the tree
-     - 30,917
-     - 2,136
-     - 2,433
-     - 3,748
+     - 30,786
+     - 2,085
+     - 2,206
+     - 3,760
      - 3,728
-     - 42,966
+     - 42,569
    * - final
-     - 30,917
-     - 2,136
-     - 2,693
-     - 3,767
+     - 30,786
+     - 2,085
+     - 2,679
+     - 3,770
      - 3,728
-     - 43,245
+     - 43,052
 
-The placed slice therefore holds about 37,300 cells, against the plan's
+The placed slice therefore holds about 37,700 cells, against the plan's
 24,000 and the earlier estimate of 26,700 to 27,600 from synthesis, and the
-spine about 43,200 of its own, against 14,000 in the plan and about 23,500
-after the first synthesis. Together that is about 192,600 cells. The hold
-buffers are 3.5% of the slice's final count, most of them on the memories'
+spine about 43,000 of its own, against 14,000 in the plan and about 23,500
+after the first synthesis. Together that is about 193,900 cells. The hold
+buffers are 3.3% of the slice's final count, most of them on the memories'
 inputs, which need 50 ps of hold at every corner, and 6.2% of the spine's,
 most of them on the ingress registers' inputs from the compute array, whose
 hold budget counts from the mean clock arrival. These counts are the corrected

@@ -370,3 +370,33 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - not counted
      - 389.4 x 243.8 um
+   * - ``slice-run-8``
+     - ``lsq_slice``
+     - from synthesis to GDS with the ECO stage's second round, then a whole sign-off run with ``--record`` (SIGNOFF PASS)
+     - +3.8 (sign-off)
+     - 0.0
+     - +6.2 (sign-off)
+     - 0
+     - 0 router violations, 0 DRC markers, no LVS fault (sign-off)
+     - 37,705
+     - 51.4%
+   * - ``top-run-6``
+     - ``lsq_top``
+     - from synthesis to GDS with the ECO stage, then a whole sign-off run with ``--record`` (open on routing and LVS)
+     - +4.1 (sign-off)
+     - 0.0
+     - +6.7 (sign-off)
+     - 0
+     - 2 router violations, 1 short to VSS at the spine's strap via stacks; DRC passes (sign-off)
+     - 43,052 of its own
+     - 389.4 x 243.8 um
+   * - ``flat-route-4``
+     - both, flat
+     - ``slice-run-8`` and ``top-run-6``, extracted parasitics, every loaded driver annotated
+     - +3.8
+     - 0.0
+     - +1.5 in ``func`` and ``shift``
+     - not run
+     - not run
+     - about 193,900
+     - 389.4 x 243.8 um
