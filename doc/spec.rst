@@ -1386,7 +1386,7 @@ as the plan was. Three changes have been made since the freeze.
        sign-off comparison of the slice's netlist with its RTL paired 495
        registers with the wrong bits of the RTL (``slice-run-4``). Packed,
        every stored bit keeps one register name on both sides.
-   * - 37615cd
+   * - 37615cd, 748a81f
      - The ingress queue chooses the entry of the next write a cycle ahead
        from the next valid bits (``write_select``), and that entry's clock
        gate is enabled by ``write_select`` alone, so the entry captures the

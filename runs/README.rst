@@ -379,7 +379,7 @@ table give the tool's lines, the diagnosis and what followed.
      - 0
      - 0 router violations, 0 DRC markers, no LVS fault (sign-off)
      - 37,705
-     - 51.4%
+     - 51.7%
    * - ``top-run-6``
      - ``lsq_top``
      - from synthesis to GDS with the ECO stage, then a whole sign-off run with ``--record`` (open on routing and LVS)
@@ -400,3 +400,13 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - about 193,900
      - 389.4 x 243.8 um
+   * - ``ci-8``
+     - both
+     - the landing checks on a fresh clone of commit 0a81b6f (10 passed in 464 s)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not counted
+     - not measured

@@ -61,3 +61,55 @@ two places (17, 4, 4, 3, 3 and 3 in its last passes), so it was reverted (commit
 database of the stage without it is the one signed off below. The cause is in the floorplan, not in
 the router: cells whose pins can only be reached on M3 are placed under the rails' via stacks, so the
 next top run keeps cells out from under the spine's strap via stacks.
+
+Sign-off
+--------
+
+The pending rows of the misses that the first whole run no longer found (setup, slew, DRC, the
+``levels`` check and flat timing) were removed, and the whole run with ``--record`` ended::
+
+    SIGNOFF OPEN lsq_top (not signed off): 28 passed; open: routing, lvs; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-run-5``
+     - ``top-run-6``
+   * - setup at SS
+     - -10.6 ps (ingress clock gate enable)
+     - +4.1 ps (``g_port[0].u_ingress/candidate[14]`` to ``u_request_xbar/slice_req_data[243]``)
+   * - hold at FF
+     - +2.1 ps
+     - +6.7 ps (``req3_data[16]`` to an ingress entry)
+   * - port-register skew at SS, clock slew at TT
+     - 45.8 ps, 45.3 ps
+     - 42.4 ps, 43.5 ps
+   * - slew at SS
+     - 10 pins over 320 ps
+     - 0 pins over, worst 313.7 ps
+   * - static IR drop with the bump plan, VDD and VSS
+     - 1.27%, 1.15%
+     - 1.20%, 1.17%
+   * - router markers in sign-off's check
+     - 34
+     - 2
+   * - DRC markers judged
+     - 23
+     - 0
+   * - LVS shorts
+     - 1 (``scan_out[2]`` to VSS)
+     - 1 (``u_request_xbar/_04478_`` to VSS)
+   * - ``levels``
+     - open (slice not passed)
+     - passes on ``slice-run-8``
+   * - cells of its own, final
+     - 43,245
+     - 43,052 (2,679 hold buffers)
+   * - power at the workload, block
+     - 160.4 mW
+     - 161.4 mW
+
+The mutant draw leaves the two survivors that the specification explains. Every figure rests on the
+memories' typical-only views and on the slices' timing models, which leave out the paths inside the
+slices; flat timing of both levels is in ``flat-route-4``.

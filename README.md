@@ -12,66 +12,52 @@ spine, which is the top level's own logic (`lsq_top`).
 
 ![The routed top level: four slices in mirrored pairs, the spine between them, the monitor keep-out one third up the spine](runs/top_route.png)
 
-The picture is the routed top level of run `top-run-5` (see `runs/`) with the slices' own layout,
+The picture is the routed top level of run `top-run-6` (see `runs/`) with the slices' own layout,
 drawn on M3 to M5 by `scripts/layout_picture.py`.
 
 ## Status
 
-The design is **not signed off**. The slice was rebuilt from synthesis (`slice-run-5`) and its ECO
-stage run twice more (`slice-run-6`, `slice-run-7`), and the top was rebuilt from synthesis against the
-slice's views (`top-run-5`); each has a whole sign-off run on record, and `runs/signoff.csv` holds
-their figures. Both levels now repair design and timing on the global router's parasitics and start
-detailed routing without overflow and within a few picoseconds of timing, and their ECO stages
-change tens of cells. CI passes on a clean checkout (`ci-7`, on commit 82f2245).
-
-The slice's sign-off ends SIGNOFF OPEN (`slice-run-7`): every check passes but the comparison with
-the RTL, which stands on the pending list. Setup is +3.3 ps at SS and hold +1.7 ps at FF, and clock
-slew and port-register skew, slew and capacitance, routing, DRC, LVS and the static drop (VDD 0.67%,
-VSS 0.66%) all pass. The comparison with the RTL stays open on registers that synthesis merged with
-equal copies and on register names it transposed, which the check does not pair (traced in
-`signoff/pending`).
-
-The top misses setup by 10.6 ps at one ingress clock gate's enable and the 320 ps slew limit on 10
-pins (worst 367 ps), and its GDS holds one short of `scan_out[2]` to VSS, with 34 routing and 23 DRC
-markers, all where the spine's pins meet its supply straps; the pin slots now skip the straps
-(commit 17d485d), which awaits the next top run. Its hold, clocks, IR drop (VDD 1.27%, VSS 1.15%
-with the slices drawing their own run's power) and RTL comparison pass. It cannot pass `levels`
-until the slice passes. Flat timing of both levels on extracted wires, every net annotated, meets
-setup at SS in both modes (+3.3 ps in `func`) and misses hold at FF by 4.9 ps from one slice's
-drain outputs into the L2 arbiter in `func` and by 0.1 ps in `shift`; the top's ECO stage now
-repairs hold with 8 ps of margin for it. Every figure rests on the memories' typical-only views,
-and figures before extraction on the placer's or the global router's estimate, so they are
-estimates.
+The design is **not signed off**. The slice passes: `signoff run signoff/lsq_slice.toml` gives
+SIGNOFF PASS with 29 checks on the database of `slice-run-8`, which `make` built unattended from
+synthesis (flow at commit 95c752a). The top, built the same way against that slice's views
+(`top-run-6`, flow at commit f56bce5, which HEAD's flow equals), passes every check but two: its
+router check finds 2 markers and LVS 1 short, a signal net to VSS on M3 where cells stand under the
+via stacks from the spine's rails to its M7 straps. Both stand in `signoff/pending`, and a reroute of
+the two nets did not clear them, so the next top run keeps cells out from under those stacks. Flat
+timing of both levels on extracted wires, every loaded driver annotated, meets setup at SS and hold
+at FF in both modes (`flat-route-4`). The project's scan shift, scan input, layout and reset checks
+pass on the final databases, and CI passes on a clean checkout (`ci-8`, on commit 0a81b6f).
+`runs/signoff.csv` holds both levels' recorded figures. Every figure
+rests on the memories' typical-only views, so timing, power and IR figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | slice +3.3 ps in sign-off; top -10.6 ps in sign-off (1 of 18,886 endpoints, an ingress clock gate's enable); flat +3.3 ps in `func` and +5,408 ps in `shift` | `slice-run-7`, `top-run-5`, `flat-route-3` |
-| hold at FF | 0 ps | slice +1.7 ps and top +2.1 ps in sign-off; flat -4.9 ps in `func` (slice 2's drain data into the L2 arbiter, total -10.8 ps) and -0.1 ps in `shift` | `slice-run-7`, `top-run-5`, `flat-route-3` |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | slice +3.8 ps and top +4.1 ps in sign-off; flat +3.8 ps in `func` and +5,372.8 ps in `shift` | `slice-run-8`, `top-run-6`, `flat-route-4` |
+| hold at FF | 0 ps | slice +6.2 ps and top +6.7 ps in sign-off; flat +1.5 ps in `func` and `shift` (slice 2's overflow report into the commit sequencer) | `slice-run-8`, `top-run-6`, `flat-route-4` |
 | load throughput, random cache hits on four ports | at least 2.4 a cycle | 2.734 | bench `test=workload` |
 | cache-hit load latency, farthest slice | at most 11 cycles | 7 | bench `test=latency` |
-| arrival stage in one cycle | one cycle | worst setup slack at SS in sign-off on the arrival stage's 220 endpoints (`u_queue/e3_*`) +3.3 ps, the slice's worst | `slice-run-7` |
-| slice utilisation | 53% | 51.4% after the ECO stage, on 140.7 x 117.9 um (16,593 um2, goal at most 16,600) | `slice-run-7` |
-| outline ratio | about 1.6:1 | 389.4 x 243.8 um, 1.60:1 (94,951 um2, goal at most 95,000) | `top-run-5` |
-| channels | at most 10 um | 7.85 um between north and south slices | `top-run-5` |
+| arrival stage in one cycle | one cycle | worst setup slack at SS in sign-off on the arrival stage's endpoints (`u_queue/e3_*`) +3.9 ps | `slice-run-8` |
+| slice utilisation | 53% | 51.7% with the macros after the ECO stage, on 140.7 x 117.9 um (16,593 um2, goal at most 16,600) | `slice-run-8` |
+| outline ratio | about 1.6:1 | 389.4 x 243.8 um, 1.60:1 (94,951 um2, goal at most 95,000) | `top-run-6` |
+| channels | at most 10 um | 7.85 um between north and south slices | `top-run-6` |
 | pins on the spine-facing edge only | slice east edge | 507 of 507 on the east edge, M4 and M6 | `ci-5` |
-| monitor keep-out | no cells, no M1 to M5 | 0 cells over the 29 x 29 um box; placement and routing blockages in place | `top-run-5` |
-| SLVT share | at most 25% | 1.2% of slice cells, 0.9% of the spine's own | `slice-run-6`, `top-run-5` |
-| static IR drop | 3% per rail (1% slice, 2% top) | slice VDD 0.67%, VSS 0.66%; top VDD 1.27%, VSS 1.15% with the bump plan and the slices drawing their own run's power, so at most 1.94% on one rail across both levels | `slice-run-7`, `top-run-5` |
-| cells | about 110,000 | about 192,600 (4 x 37,335 in the slices and 43,245 of the spine's own, taps, buffers and memories included) | `slice-run-6`, `top-run-5` |
+| monitor keep-out | no cells, no M1 to M5 | 0 cells over the 29 x 29 um box; placement and routing blockages in place | `top-run-6` |
+| SLVT share | at most 25% | 1.3% of slice cells, 0.6% of the spine's own | `slice-run-8`, `top-run-6` |
+| static IR drop | 3% per rail (1% slice, 2% top) | slice VDD 0.67%, VSS 0.66%; top VDD 1.20%, VSS 1.17% with the bump plan and the slices drawing their own run's power, so at most 1.87% on one rail across both levels | `slice-run-8`, `top-run-6` |
+| routing, DRC, LVS | clean | slice clean; top: DRC clean, 2 router markers and 1 short to VSS at the spine's strap via stacks (open) | `slice-run-8`, `top-run-6` |
+| cells | about 110,000 | about 193,900 (4 x 37,705 in the slices and 43,048 of the spine's own, taps, buffers and memories included) | `slice-run-8`, `top-run-6` |
 | line and branch coverage | 90% | 100% and 100% at both levels | signoff `coverage` |
-| scan shift through every chain | every chain | 40 of 40 chains deliver on the final netlists of both levels, and 8 of 8 in the slice alone; the scan inputs reach only scan flops and the slices' scan inputs; no control output is unknown after either reset | `slice-run-6`, `top-run-5` |
-| mutants | sign-off's bar | passed at both levels; 3 survivors in the top's draw and 1 in the slice's, which the specification explains | signoff `mutants` |
+| scan shift through every chain | every chain | 40 of 40 chains deliver on the final netlists of both levels, and 8 of 8 in the slice alone; the scan inputs reach only scan flops and the slices' scan inputs; no control output is unknown after either reset | `slice-run-8`, `top-run-6` |
+| mutants | sign-off's bar | passed at both levels; 2 survivors in the top's draw and 2 in the slice's, which the specification explains | `slice-run-8`, `top-run-6` |
 
 The cell count is well over the requirement's estimate. The specification's sections on sizes give
 the reasons (the flip-flop predictor, the 16-to-1 crossbar payload, the response buffers that the
 credit loops need, and the hold buffers that the clock trees call for) and the placed counts of each
 level, and no function was added or removed to move it.
 
-Open, in `signoff/pending` with their figures and causes: the slice's RTL comparison, the top's
-setup, slew, routing, DRC and LVS misses and its `levels` check, and flat hold. The top of
-`top-run-5` was placed against the slice views of `slice-run-5`, and its ECO stage was run by hand
-with the Makefile's commands after the views of `slice-run-6` were committed. The views now
-committed are those of `slice-run-7`, and a `make` from this commit rebuilds the top against them.
+Open, in `signoff/pending` with their figures and causes: the top's two router markers and its
+short to VSS, and the placed cell count against the requirement's estimate. The release run and
+release 1.0 wait for the top to pass.
 
 ## Using the repository
 
