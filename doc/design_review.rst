@@ -364,6 +364,6 @@ is fixed at its cause, and the run named last shows the result.
        M7 straps, and two nets whose pins are reachable only on M3 there end
        in a short and a spacing fault to VSS that rerouting does not clear.
      - serious
-     - None yet. The next top run keeps cells out from under the strap via
-       stacks.
+     - The floorplan keeps a column around each of the spine's strap pairs
+       free of cells (not yet routed).
      - ``top-run-6`` sign-off ``routing`` and ``lvs`` (open)

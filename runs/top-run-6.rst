@@ -113,3 +113,11 @@ The pending rows of the misses that the first whole run no longer found (setup, 
 The mutant draw leaves the two survivors that the specification explains. Every figure rests on the
 memories' typical-only views and on the slices' timing models, which leave out the paths inside the
 slices; flat timing of both levels is in ``flat-route-4``.
+
+Next
+----
+
+The top's floorplan now keeps a column two sites wider than each of the spine's seven strap pairs on
+each side free of cells (commit after this record). The floorplan stage was run with it and placed
+the columns exactly around the pairs (for example 146.484 to 147.660 um around the pair at 146.592
+to 147.552 um), but no top run has been placed or routed with it yet.

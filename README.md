@@ -20,10 +20,11 @@ drawn on M3 to M5 by `scripts/layout_picture.py`.
 The design is **not signed off**. The slice passes: `signoff run signoff/lsq_slice.toml` gives
 SIGNOFF PASS with 29 checks on the database of `slice-run-8`, which `make` built unattended from
 synthesis (flow at commit 95c752a). The top, built the same way against that slice's views
-(`top-run-6`, flow at commit f56bce5, which HEAD's flow equals), passes every check but two: its
+(`top-run-6`, flow at commit f56bce5), passes every check but two: its
 router check finds 2 markers and LVS 1 short, a signal net to VSS on M3 where cells stand under the
 via stacks from the spine's rails to its M7 straps. Both stand in `signoff/pending`, and a reroute of
-the two nets did not clear them, so the next top run keeps cells out from under those stacks. Flat
+the two nets did not clear them. The floorplan now keeps cells out from under the strap pairs, which
+awaits the next top run, so HEAD's top flow differs from that of `top-run-6` from the floorplan on. Flat
 timing of both levels on extracted wires, every loaded driver annotated, meets setup at SS and hold
 at FF in both modes (`flat-route-4`). The project's scan shift, scan input, layout and reset checks
 pass on the final databases, and CI passes on a clean checkout (`ci-8`, on commit 0a81b6f).
