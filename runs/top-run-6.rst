@@ -118,6 +118,6 @@ Next
 ----
 
 The top's floorplan now keeps a column two sites wider than each of the spine's seven strap pairs on
-each side free of cells (commit after this record). The floorplan stage was run with it and placed
+each side free of cells (commit fd5c3b0). The floorplan stage was run with it and placed
 the columns exactly around the pairs (for example 146.484 to 147.660 um around the pair at 146.592
 to 147.552 um), but no top run has been placed or routed with it yet.
