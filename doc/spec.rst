@@ -955,8 +955,9 @@ pin's arrival plus the slice's mean register latency (308.3 ps at SS) is
 within 10 ps of the spine's mean arrival. In ``top-run-6`` three slices needed
 no delay and stood within 6 ps of the spine's mean arrival of 551.7 ps, while
 ``u_slice3``, just over 10 ps early, took one delay buffer and stands 45 ps late.
-The step is a whole buffer, so a pin is delayed only when that brings it
-nearer; the flow does not yet apply that rule.
+The step is a whole buffer, so the flow now keeps a delay buffer only where it
+brings the registers nearer the spine's mean arrival, and likewise at the
+``axi_clk`` root; no routed top has been built with that rule yet.
 
 Each clock gate's subtree is buffered at every branching point of 20 um or
 more, and the tree step stops if a net below a gate drives more than 8

@@ -121,3 +121,9 @@ The top's floorplan now keeps a column two sites wider than each of the spine's 
 each side free of cells (commit fd5c3b0). The floorplan stage was run with it and placed
 the columns exactly around the pairs (for example 146.484 to 147.660 um around the pair at 146.592
 to 147.552 um), but no top run has been placed or routed with it yet.
+
+The tree step now keeps a delay buffer at a slice's clock pin or at the ``axi_clk`` root only where
+it brings the registers nearer the spine's mean arrival. Built through the tree on the new floorplan
+(in a build folder of its own), no slice took a delay buffer (the slices' registers at 581.1 to
+610.1 ps against the spine's 601.1 ps), and the AXI tree ended 11.9 ps after the core tree. The
+spine's mean arrival there is 49 ps later than in this run, which the next run has to explain.
