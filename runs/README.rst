@@ -410,3 +410,13 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - not counted
      - not measured
+   * - ``ci-9``
+     - both
+     - the landing checks on a fresh clone of commit 7bd5ca5 (10 passed in 357 s)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not counted
+     - not measured
