@@ -420,3 +420,13 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - not counted
      - not measured
+   * - ``top-trial-5``
+     - ``lsq_top``
+     - global routing with repair, with the spine's strap columns, against the views of ``slice-run-8``
+     - +1.2 after repair
+     - 0.0 after repair
+     - +5.0 after repair (830 and 124 hold buffers)
+     - 0
+     - not run
+     - not counted
+     - 389.4 x 243.8 um
