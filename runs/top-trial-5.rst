@@ -43,8 +43,7 @@ Global routing ended without overflow, and its repair met setup::
      - 698,978 um, 0
      - 717,306 um, 0
 
-The spine's tree is 49 ps longer, which was not traced in this trial; the strap columns leave the
-tree's buffers fewer sites in the spine. The hold buffers fell by about 1,250, which follows from the
+The spine's tree is 49 ps longer, and the cause was not traced in this trial. The hold buffers fell by about 1,250, which follows from the
 slices no longer standing 45 ps late. The trial was not routed in detail and was not judged by
 sign-off, so whether the columns clear the short and the two router markers of ``top-run-6`` is not
 yet shown.
