@@ -1,9 +1,9 @@
 SHELL = /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
-# threads of each level's runs, fixed so that a run repeats exactly
-SLICE_CORES ?= 10
-TOP_CORES ?= 12
+# threads of each level's runs, fixed so that a run repeats exactly (the closing runs used 6 and 8)
+SLICE_CORES ?= 6
+TOP_CORES ?= 8
 RTL_FILES ?= rtl/lsq_pkg.sv $(filter-out rtl/lsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # DFFHQx4 has no scan twin, so it is kept out of synthesis. The platform sets this list itself, so it is
@@ -217,7 +217,9 @@ $(TOP_RESULTS)/4_cts.odb: $(STAMPS)/top_cts | $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(STAMPS)/top_route | $(TOP_RESULTS)/4_cts.odb
 	$(TOP) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(STAMPS)/top_route | $(TOP_RESULTS)/5_1_grt.odb
+# The top's detailed routing waits for the slice's last stage, because the two routers together need
+# more memory than the machine has (40 and 16 GB at their peaks), and the top's GDS merges the slice's.
+$(TOP_RESULTS)/5_route.odb: $(STAMPS)/top_route | $(TOP_RESULTS)/5_1_grt.odb $(SLICE_WORK)/final.odb
 	$(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(STAMPS)/top_finish | $(TOP_RESULTS)/5_route.odb
