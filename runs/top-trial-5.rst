@@ -43,7 +43,13 @@ Global routing ended without overflow, and its repair met setup::
      - 698,978 um, 0
      - 717,306 um, 0
 
-The spine's tree is 49 ps longer, and the cause was not traced in this trial. The hold buffers fell by about 1,250, which follows from the
-slices no longer standing 45 ps late. The trial was not routed in detail and was not judged by
+The spine's tree is 49 ps longer. Its register tree has one buffer level more than in ``top-run-6``,
+10 buffers from the root to a leaf against 9 (``CTS-0012`` and ``CTS-0013``). The tree's clustering
+chose a cluster size of 20 and 128 clusters against 30 and 127 (``CTS-0206``), on a placement in which
+the columns kept free for the straps moved the store tracker's mask registers from y 132 to 157 um down
+to y 50 to 87 um, so the sinks spread over a taller area. No limit applies to insertion delay, and the
+slices' registers stand within 20 ps of the spine's mean arrival without any delay buffer, so the
+clustering was left to the tool. The hold buffers fell by about 1,250, which follows from the slices
+no longer standing 45 ps late. The trial was not routed in detail and was not judged by
 sign-off, so whether the columns clear the short and the two router markers of ``top-run-6`` is not
 yet shown.
