@@ -12,7 +12,9 @@ RTL_FILES ?= rtl/lsq_pkg.sv $(filter-out rtl/lsq_pkg.sv,$(sort $(wildcard rtl/*.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+# The flow's own make runs serially. Its stage targets do not order their steps, so under -j2 the copy
+# of the slice's 3_5_place_dp.odb to 3_place.odb ran before the step had written it.
+ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
 
 # The flow's stages read the functional SDC with the test controls free (LSQ_FLOW). The timing model is

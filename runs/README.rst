@@ -430,3 +430,13 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - not counted
      - 389.4 x 243.8 um
+   * - ``release-1``
+     - both
+     - stopped at the slice's placement (flow's make raced under ``-j2``)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not counted
+     - not measured

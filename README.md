@@ -57,8 +57,10 @@ credit loops need, and the hold buffers that the clock trees call for) and the p
 level, and no function was added or removed to move it.
 
 Open, in `signoff/pending` with their figures and causes: the top's two router markers and its
-short to VSS, and the placed cell count against the requirement's estimate. The release run and
-release 1.0 wait for the top to pass.
+short to VSS, and the placed cell count against the requirement's estimate. The first release run
+(`release-1`, commit e536398) stopped at the slice's placement, where the flow's own make raced under
+`make -j2`, before anything was judged; the flow's make now runs serially within each level. The
+release run, its hand-off views and release 1.0 are still to come.
 
 ## Using the repository
 
