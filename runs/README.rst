@@ -440,3 +440,13 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - not counted
      - not measured
+   * - ``ci-10``
+     - both
+     - the landing checks on a fresh clone of commit 44199fb (10 passed in 447 s)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not counted
+     - not measured

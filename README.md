@@ -27,7 +27,7 @@ the two nets did not clear them. The floorplan now keeps cells out from under th
 awaits the next top run, so HEAD's top flow differs from that of `top-run-6` from the floorplan on. Flat
 timing of both levels on extracted wires, every loaded driver annotated, meets setup at SS and hold
 at FF in both modes (`flat-route-4`). The project's scan shift, scan input, layout and reset checks
-pass on the final databases, and CI passes on a clean checkout (`ci-9`, on commit 7bd5ca5).
+pass on the final databases, and CI passes on a clean checkout (`ci-10`, on commit 44199fb).
 `runs/signoff.csv` holds both levels' recorded figures. Every figure
 rests on the memories' typical-only views, so timing, power and IR figures are estimates.
 
