@@ -99,21 +99,9 @@ while {$core - $axi > 10.0} {
     }
     [$buffer findITerm A] connect $root_net
     [$buffer findITerm Y] connect $net
-    estimate_parasitics -placement
-    set delayed [mean_arrival axi_clk]
-    # A buffer is a whole step and can overshoot, so it stays only if it brings the tree nearer clk.
-    if {abs($core - $delayed) >= abs($core - $axi)} {
-        odb::dbInst_destroy $buffer
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $root_net
-        }
-        odb::dbNet_destroy $net
-        estimate_parasitics -placement
-        break
-    }
-    set axi $delayed
     incr added
+    estimate_parasitics -placement
+    set axi [mean_arrival axi_clk]
 }
 global_connect
 puts "clock: $added delay buffers at the axi_clk root, mean arrival axi_clk [format %.1f $axi] ps"
@@ -132,8 +120,11 @@ foreach slice [lsort [get_cells -filter "ref_name == lsq_slice" *]] {
     set pin_iterm [[$block findInst $name] findITerm clk]
     lassign [$pin_iterm getAvgXY] found x y
     set added 0
-    set arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $slice_register_latency}]
-    while {$core - $arrival > 10.0} {
+    while {true} {
+        set arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $slice_register_latency}]
+        if {$core - $arrival <= 10.0} {
+            break
+        }
         if {$added >= 20} {
             error "$name registers still [format %.1f [expr {$core - $arrival}]] ps early after $added delay buffers"
         }
@@ -147,20 +138,8 @@ foreach slice [lsort [get_cells -filter "ref_name == lsq_slice" *]] {
         $pin_iterm connect $net
         [$buffer findITerm A] connect $driver_net
         [$buffer findITerm Y] connect $net
-        estimate_parasitics -placement
-        set delayed [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $slice_register_latency}]
-        # One buffer put u_slice3's registers 45 ps late where they had been just over 10 ps early
-        # (top-run-6), so a buffer stays only if it brings the registers nearer the spine's.
-        if {abs($core - $delayed) >= abs($core - $arrival)} {
-            odb::dbInst_destroy $buffer
-            $pin_iterm disconnect
-            $pin_iterm connect $driver_net
-            odb::dbNet_destroy $net
-            estimate_parasitics -placement
-            break
-        }
-        set arrival $delayed
         incr added
+        estimate_parasitics -placement
     }
     puts "clock: $added delay buffers at $name/clk, registers at [format %.1f $arrival] ps against [format %.1f $core] ps"
 }

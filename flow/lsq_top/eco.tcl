@@ -46,4 +46,21 @@ proc strengthen_slow_drivers {} {
 }
 set ::eco_edits strengthen_slow_drivers
 
+# port budgets on the extracted tree
+# The tree stage's SDC names, for each port budget, the register nearest the mean arrival on the placer's
+# wire estimate. Sign-off chooses it on the extracted tree, and its register stood 7.8 ps earlier at FF
+# than the stage's, so hold from the north ports read +1.4 ps here and -6.4 ps in sign-off (release-2).
+# The design is therefore loaded with its extracted wires ahead of the project's SDC, as the slice's
+# views are, and the shared ECO script finds it loaded.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(LSQ_SDC)
+
 source flow/common/eco.tcl

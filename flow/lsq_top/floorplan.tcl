@@ -64,27 +64,6 @@ set channel_north [expr {round(0.192 * ceil((double($channel_south) / $dbu + 7.8
 cut_rows_at 0 $channel_south $spine_west $channel_north
 cut_rows_at $spine_east $channel_south [$die xMax] $channel_north
 
-# strap columns
-# The spine's M7 strap pairs join the M2 rails through a via stack at every rail, which leaves the
-# cells below no room on M2 and M3 to reach their pins. Two nets with pins there ended in a short and a
-# spacing fault to VSS that routing them again did not clear (top-run-6), so no cell is placed under a
-# strap pair or within two sites of it.
-source flow/lsq_top/straps.tcl
-set strap_pair [expr {2 * $::spine_strap_width + $::spine_strap_spacing}]
-set strap_margin 0.108
-set strap_columns 0
-for {set strap_x [expr {$::spine_strap_offset - $::spine_strap_width / 2}]} {$strap_x < $die_width} \
-        {set strap_x [expr {$strap_x + $::spine_strap_pitch}]} {
-    set column_west [expr {round(($strap_x - $strap_margin) * $dbu)}]
-    set column_east [expr {round(($strap_x + $strap_pair + $strap_margin) * $dbu)}]
-    if {$column_east <= $spine_west || $column_west >= $spine_east} {
-        continue
-    }
-    odb::dbBlockage_create $block [expr {max($column_west, $spine_west)}] 0 [expr {min($column_east, $spine_east)}] [$die yMax]
-    incr strap_columns
-}
-puts "floorplan: $strap_columns strap columns in the spine kept free of cells"
-
 proc ports_matching {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -107,6 +86,7 @@ proc ports_matching {patterns} {
 # Returns whether x lies on one of the spine's M7 strap pairs or within the clearance beside it. Pins
 # there met the straps and their via stacks in 34 of the router's markers and a short of scan_out[2]
 # to VSS (top-run-5), so the pin slots skip them.
+source flow/lsq_top/straps.tcl
 proc on_strap {x} {
     set clearance 0.4
     set pair [expr {2 * $::spine_strap_width + $::spine_strap_spacing}]
