@@ -1074,14 +1074,16 @@ given in `Placed sizes`_.
 Placed sizes
 ------------
 
-The layout runs give the counts below, in cells without fill. The synthesized
-count is the flow's netlist, which holds the buffers of synthesis among its
-logic, and placement removes those before it repairs. Clock buffers include
-the dummy loads that the tree builder leaves for balance and the memories' own
-clock buffers. The other repair buffers are those of the repair after
-placement, the port buffers and those of timing repair.
+The layout runs give the counts below, in cells without fill and decaps, as
+``scripts/cell_classes.tcl`` reads them from each stage's database. Clock and
+hold buffers are known by the names that the tree builder, the clock scripts
+and hold repair give them. Clock buffers include the dummy loads that the tree
+builder leaves for balance and the memories' own clock buffers. Other buffers
+are every other buffer or delay cell, which in the synthesized netlist are
+those of synthesis and later those of the repair after placement, the port
+buffers and timing repair.
 
-.. list-table:: Slice cells by stage (``slice-run-8``)
+.. list-table:: Slice cells by stage (``release-2``)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -1089,35 +1091,35 @@ placement, the port buffers and those of timing repair.
      - logic
      - clock buffers
      - hold buffers
-     - other repair buffers
+     - other buffers
      - taps and end caps
      - total with 7 macros
    * - synthesized
-     - 32,401
+     - 29,144
      -
      -
-     -
+     - 3,258
      -
      - 32,409
    * - placed, after scan
-     - 29,195
+     - 29,180
      -
      -
-     - 3,440
+     - 3,456
      - 2,525
      - 35,168
    * - after the tree
-     - 29,195
-     - 1,248
-     - 1,119
-     - 3,444
+     - 29,180
+     - 1,237
+     - 865
+     - 3,725
      - 2,525
      - 37,539
    * - final
-     - 29,195
-     - 1,255
-     - 1,255
-     - 3,467
+     - 29,180
+     - 1,244
+     - 945
+     - 3,804
      - 2,525
      - 37,705
 
