@@ -450,3 +450,23 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - not counted
      - not measured
+   * - ``release-2``
+     - ``lsq_slice``
+     - sign-off, SIGNOFF PASS (repeats ``slice-run-8``)
+     - +3.8 in sign-off
+     - 0.0
+     - +6.2 in sign-off
+     - 0
+     - clean
+     - 37,705
+     - 140.7 x 117.9 um, 51.7%
+   * - ``release-2``
+     - ``lsq_top``
+     - sign-off, SIGNOFF FAIL (hold, clock slew; 2 router markers at u_slice0's edge; 731 n-wells without a tap)
+     - +4.5 in sign-off
+     - 0.0
+     - -6.4 in sign-off
+     - 0
+     - clean (sign-off's DRC); 2 router markers
+     - 44,100 with 4 slices
+     - 389.4 x 243.8 um
