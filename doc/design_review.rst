@@ -358,12 +358,25 @@ is fixed at its cause, and the run named last shows the result.
      - minor
      - The top's ECO stage replaces each driver over 300 ps on the extracted
        wires with an LVT inverter or buffer of twice the drive.
-     - ``top-run-6`` sign-off ``electrical``
+     - ``top-run-6`` and ``release-3`` sign-off ``electrical``
    * - LR-16
      - Cells are placed under the via stacks from the spine's rails to its
        M7 straps, and two nets whose pins are reachable only on M3 there end
        in a short and a spacing fault to VSS that rerouting does not clear.
      - serious
-     - The floorplan keeps a column around each of the spine's strap pairs
-       free of cells (not yet routed).
-     - ``top-run-6`` sign-off ``routing`` and ``lvs`` (open)
+     - None that holds yet. Columns free of cells under the strap pairs
+       cleared both, but left 731 pieces of row without a tap and 89 ps of
+       clock slew, and were taken out. The next columns need taps or fill
+       and a tree checked on their placement. Open in the pending list.
+     - ``release-2`` and ``release-3`` sign-off ``routing`` and ``lvs``
+       (open)
+   * - LR-17
+     - The top's ECO stage read the port budgets of the tree stage's SDC,
+       whose reference register stood 7.8 ps later at FF than the one that
+       sign-off chooses on the extracted tree, so the stage repaired hold
+       to +1.4 ps on north-port paths that sign-off read at -6.4 ps.
+     - serious
+     - The top's ECO stage loads the extracted wires ahead of the
+       project's SDC, so both choose the reference on the extracted tree.
+     - ``release-2``; ``release-3`` sign-off ``slack`` (stage +7.7 ps,
+       sign-off +7.0 ps)

@@ -39,13 +39,13 @@ and the spine is the top level's own logic.
      - ``lsq_top``
      - ``signoff/lsq_top.toml``
      - ``lsq_spine``, ``u_slice0`` to ``u_slice3``
-     - 43,048 of its own, placed (``top-run-6``)
+     - 43,054 of its own, placed (``release-3``)
      - 28 in the slices
    * - slice
      - ``lsq_slice``
      - ``signoff/lsq_slice.toml``
      - queue, age matrix, comparators, predictor, bank
-     - 37,705 placed (``slice-run-8``)
+     - 37,705 placed (``release-2``, as ``slice-run-8``)
      - 7
 
 The cell counts replace the plan's and are derived in `Sizes and margins`_.
@@ -952,12 +952,13 @@ only the shortest and longest clock paths behind the slice's pin (214 and
 274 ps at SS in ``slice-run-6``), and the tree builder balances the pin to the
 longest. The flow therefore delays each slice's pin, where needed, until the
 pin's arrival plus the slice's mean register latency (308.3 ps at SS) is
-within 10 ps of the spine's mean arrival. In ``top-run-6`` three slices needed
-no delay and stood within 6 ps of the spine's mean arrival of 551.7 ps, while
-``u_slice3``, just over 10 ps early, took one delay buffer and stands 45 ps late.
-The step is a whole buffer, so the flow now keeps a delay buffer only where it
-brings the registers nearer the spine's mean arrival, and likewise at the
-``axi_clk`` root; no routed top has been built with that rule yet.
+within 10 ps of the spine's mean arrival. In ``release-3``, as in
+``top-run-6``, three slices needed no delay and stand within 6 ps of the
+spine's mean arrival of 551.7 ps, while ``u_slice3``, just over 10 ps early,
+took one delay buffer and stands 45 ps late. The step is a whole buffer. A rule
+that keeps a buffer only where it brings the registers nearer the mean was
+tried with the strap columns in ``release-2`` and taken out with them, since
+that top failed on clock slew for another cause.
 
 Each clock gate's subtree is buffered at every branching point of 20 um or
 more, and the tree step stops if a net below a gate drives more than 8
@@ -1123,7 +1124,7 @@ buffers and timing repair.
      - 2,525
      - 37,705
 
-.. list-table:: Top cells of its own by stage (``top-run-6``)
+.. list-table:: Top cells of its own by stage (``release-3``)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -1131,44 +1132,44 @@ buffers and timing repair.
      - logic
      - clock buffers
      - hold buffers
-     - other repair buffers
+     - other buffers
      - taps and end caps
      - total with 4 slices
    * - synthesized
-     - 33,714
+     - 30,768
      -
      -
-     -
+     - 2,946
      -
      - 33,718
    * - placed, after scan
-     - 30,786
+     - 30,770
      -
      -
-     - 3,751
+     - 3,767
      - 3,728
      - 38,269
    * - after the tree
-     - 30,786
-     - 2,085
-     - 2,206
-     - 3,760
+     - 30,770
+     - 2,030
+     - 2,128
+     - 3,909
      - 3,728
      - 42,569
    * - final
-     - 30,786
-     - 2,085
-     - 2,679
-     - 3,770
+     - 30,770
+     - 2,030
+     - 2,564
+     - 3,962
      - 3,728
-     - 43,052
+     - 43,058
 
 The placed slice therefore holds about 37,700 cells, against the plan's
 24,000 and the earlier estimate of 26,700 to 27,600 from synthesis, and the
 spine about 43,000 of its own, against 14,000 in the plan and about 23,500
 after the first synthesis. Together that is about 193,900 cells. The hold
-buffers are 3.3% of the slice's final count, most of them on the memories'
-inputs, which need 50 ps of hold at every corner, and 6.2% of the spine's,
+buffers are 2.5% of the slice's final count, most of them on the memories'
+inputs, which need 50 ps of hold at every corner, and 6.0% of the spine's,
 most of them on the ingress registers' inputs from the compute array, whose
 hold budget counts from the mean clock arrival. These counts are the corrected
 sizes of both levels.
@@ -1411,3 +1412,14 @@ as the plan was. Three changes have been made since the freeze.
        comparison of the slice's netlist with its RTL could not pair 10
        outputs and 97 registers through the merged and transposed names
        (``slice-run-7``).
+
+Release
+=======
+
+Release 1.0 is the design of commit 57903f6, built by ``make signoff`` in the
+release run ``release-3`` and handed off by ``make handoff`` from its
+databases. It is not signed off. The slice gives SIGNOFF PASS, also under
+``--release``. The top gives SIGNOFF OPEN, open only on two router markers and
+one short to VSS at the spine's strap via stacks, which stand in the pending
+list with their figures and causes. Flat timing across both levels meets setup
+at SS and hold at FF in both modes.

@@ -470,3 +470,23 @@ table give the tool's lines, the diagnosis and what followed.
      - clean (sign-off's DRC); 2 router markers
      - 44,100 with 4 slices
      - 389.4 x 243.8 um
+   * - ``release-3``
+     - ``lsq_top``
+     - sign-off, SIGNOFF OPEN (2 router markers and 1 short at the spine's strap via stacks); release 1.0
+     - +1.6 in sign-off
+     - 0.0
+     - +7.0 in sign-off
+     - 0
+     - clean (sign-off's DRC); 2 router markers
+     - 43,058 with 4 slices
+     - 389.4 x 243.8 um
+   * - ``release-3``
+     - both
+     - flat timing on extracted wires, every loaded driver annotated
+     - +2.1 in ``func``, +5,372.9 in ``shift``
+     - 0.0
+     - +1.5 in both modes
+     - not run
+     - not run
+     - not counted
+     - not measured
