@@ -490,3 +490,13 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - not counted
      - not measured
+   * - ``ci-11``
+     - both
+     - the landing checks on a fresh clone of commit df2290f (10 passed in 385 s)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not counted
+     - not measured

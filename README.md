@@ -33,8 +33,8 @@ from their guides, and columns kept free of cells under the strap pairs. The col
 taken out again. Both stand in `signoff/pending` with their figures and causes. Flat timing of both
 levels on extracted wires, every loaded driver annotated, meets setup at SS and hold at FF in both
 modes. The project's scan shift, scan input, layout and reset checks pass on the final databases,
-and `make handoff` built the hand-off views from them. CI passes on a clean checkout (`ci-10`, on
-commit 44199fb). `runs/signoff.csv` holds both levels' recorded figures. Every figure rests on the
+and `make handoff` built the hand-off views from them. CI passes on a clean checkout (`ci-11`, on
+commit df2290f). `runs/signoff.csv` holds both levels' recorded figures. Every figure rests on the
 memories' typical-only views, so timing, power and IR figures are estimates.
 
 | target | limit | measured | run |
