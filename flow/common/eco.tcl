@@ -76,8 +76,112 @@ proc route {report} {
     puts "eco: the router left $violations violations after $passes passes"
 }
 
+# cells under the supply via stacks
+# The top's spine rails are joined straight to its M7 straps, and each stack's pads close M3 to M6 over a
+# rail. A pin that lies under a stack can be left with only access paths that touch a pad: the flow's
+# router left a short and a spacing fault there on M3 after every pass (top-run-6, release-3), and
+# rerouting the nets alone did not clear them. Each cell of a signal net that such a fault names, with a
+# pin within 0.3 um of it, is moved clear of the strap pair's stacks. A hard blockage over the stacks
+# keeps the legalizer's new site off them, and is removed again after legalization.
+proc supply_markers {report} {
+    set markers {}
+    if {![file exists $report]} {
+        return $markers
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    foreach {-> sources x0 y0 x1 y1} [regexp -all -inline \
+            {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        set supply 0
+        set signals {}
+        foreach source $sources {
+            if {[regexp {^net:(VDD|VSS)$} $source]} {
+                set supply 1
+            } elseif {[regexp {^net:(.+)$} $source -> name]} {
+                lappend signals $name
+            }
+        }
+        if {$supply && [llength $signals] > 0} {
+            lappend markers [list $signals [list $x0 $y0 $x1 $y1]]
+        }
+    }
+    return $markers
+}
+
+proc near_box {box x0 y0 x1 y1 distance} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set d [expr {round($distance * $dbu)}]
+    return [expr {[$box xMax] >= round($x0 * $dbu) - $d && [$box xMin] <= round($x1 * $dbu) + $d
+        && [$box yMax] >= round($y0 * $dbu) - $d && [$box yMin] <= round($y1 * $dbu) + $d}]
+}
+
+proc block_supply_stacks {markers} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set blockages {}
+    set moved {}
+    foreach marker $markers {
+        lassign $marker signals box
+        lassign $box x0 y0 x1 y1
+        set cells {}
+        foreach name $signals {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![near_box [$iterm getBBox] $x0 $y0 $x1 $y1 0.3]} {
+                    continue
+                }
+                lappend cells $inst
+            }
+        }
+        if {[llength $cells] == 0} {
+            puts "eco: no movable cell at the supply fault of [join $signals], ($x0, $y0)"
+            continue
+        }
+
+        # the strap pair's stacks next to the fault, whose vias are under a micron wide
+        set left {}
+        set right {}
+        foreach supply {VDD VSS} {
+            foreach swire [[$block findNet $supply] getSWires] {
+                foreach wire [$swire getWires] {
+                    if {[$wire isVia] && [$wire getDX] < $dbu && [near_box $wire $x0 $y0 $x1 $y1 0.8]} {
+                        if {$left eq "" || [$wire xMin] < $left} {
+                            set left [$wire xMin]
+                        }
+                        if {$right eq "" || [$wire xMax] > $right} {
+                            set right [$wire xMax]
+                        }
+                    }
+                }
+            }
+        }
+        if {$left eq ""} {
+            puts "eco: no supply via at the fault of [join $signals], ($x0, $y0)"
+            continue
+        }
+        # Ten rows either side, so that the nearest free site lies beside the stacks, not above them.
+        set reach [expr {10 * $row_height}]
+        set bottom [expr {min(round($y0 * $dbu), [lindex [lsort -integer [lmap inst $cells {[$inst getBBox] yMin}]] 0]) - $reach}]
+        set top [expr {max(round($y1 * $dbu), [lindex [lsort -integer -decreasing [lmap inst $cells {[$inst getBBox] yMax}]] 0]) + $reach}]
+        set margin [expr {round(0.1 * $dbu)}]
+        set blockage [odb::dbBlockage_create $block [expr {$left - $margin}] $bottom [expr {$right + $margin}] $top]
+        lappend blockages $blockage
+        foreach inst $cells {
+            puts "eco: [$inst getName] moved off the supply stacks at x [format %.3f [expr {$left / double($dbu)}]] to [format %.3f [expr {$right / double($dbu)}]] um, for [join $signals]"
+            dict set moved [$inst getName] $inst
+        }
+    }
+    return [list $blockages [dict values $moved]]
+}
+
 # One round: repair on the parasitics read last, legalize, reroute the changed nets and extract again.
-proc repair_round {round} {
+proc repair_round {round markers repair} {
     set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] {
@@ -90,18 +194,22 @@ proc repair_round {round} {
     if {$round == 1 && [info exists ::eco_edits]} {
         $::eco_edits
     }
-    repair_design -verbose
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    if {$repair} {
+        repair_design -verbose
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    }
 
-    # Only new and resized cells move. The rest are locked through legalization and released after it.
-    # The new cells keep the flow's padding. Without it they stood against their neighbours, and the
-    # router found no access point on a pin between them (DRT-1231, slice-run-3).
+    # Only new and resized cells move, and those at supply faults. The rest are locked through
+    # legalization and released after it. The new cells keep the flow's padding. Without it they stood
+    # against their neighbours, and the router found no access point on a pin between them (DRT-1231,
+    # slice-run-3).
+    lassign [block_supply_stacks $markers] blockages movers
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-                && [$inst getPlacementStatus] eq "PLACED"} {
+                && [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movers $inst] < 0} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -111,6 +219,13 @@ proc repair_round {round} {
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    foreach inst $movers {
+        set box [$inst getBBox]
+        puts [format "eco: %s now at (%.3f, %.3f) um" [$inst getName] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
     }
 
     # nets of new, resized or moved cells
@@ -163,8 +278,11 @@ proc repair_round {round} {
 define_process_corner -ext_model_index 0 X
 read_parasitics $::env(RESULTS_DIR)/6_final.spef
 report_slack before
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+set markers [supply_markers $report]
+puts "eco: [llength $markers] supply faults in [file tail $report]"
 # A database that already meets both margins is passed on as it is, with its fill and routing.
-if {[clean] && ![info exists ::eco_edits]} {
+if {[clean] && ![info exists ::eco_edits] && [llength $markers] == 0} {
     puts "eco: nothing to repair"
     source flow/common/wire_ends.tcl
     file mkdir $::env(ECO_RESULTS)
@@ -172,12 +290,20 @@ if {[clean] && ![info exists ::eco_edits]} {
 } else {
     # A further round, where the level allows one, repairs what the reroute of the first left, such as
     # the slew of nets that a full reroute after DRT-1231 made longer (10 pins at the top, top-run-5).
+    # Supply faults that a round's reroute leaves get one more round, which only moves their cells and
+    # routes again.
     set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
-    for {set round 1} {$round <= $rounds} {incr round} {
-        if {$round > 1 && [clean]} {
-            break
+    for {set round 1} {$round <= $rounds + 1} {incr round} {
+        set repair [expr {$round == 1 || ($round <= $rounds && ![clean])}]
+        if {$round > 1} {
+            set markers [supply_markers $report]
+            puts "eco: [llength $markers] supply faults in [file tail $report]"
+            if {!$repair && [llength $markers] == 0} {
+                break
+            }
         }
-        repair_round $round
+        repair_round $round $markers $repair
+        set report $::env(REPORTS_DIR)/eco_route_drc_$round.rpt
     }
 }
 write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
