@@ -500,3 +500,13 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - not counted
      - not measured
+   * - ``top-trial-6``
+     - ``lsq_top``
+     - the ECO stage of commit 0590e1f on ``release-3``'s routed top, then sign-off (routing and LVS clean; ``levels`` and ``record`` failed for want of a slice run in its folder)
+     - +1.6 in sign-off
+     - 0.0
+     - +7.1 in sign-off
+     - 0
+     - clean (sign-off's DRC); 0 router markers
+     - not counted
+     - 389.4 x 243.8 um
