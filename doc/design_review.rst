@@ -364,12 +364,13 @@ is fixed at its cause, and the run named last shows the result.
        M7 straps, and two nets whose pins are reachable only on M3 there end
        in a short and a spacing fault to VSS that rerouting does not clear.
      - serious
-     - None that holds yet. Columns free of cells under the strap pairs
-       cleared both, but left 731 pieces of row without a tap and 89 ps of
-       clock slew, and were taken out. The next columns need taps or fill
-       and a tree checked on their placement. Open in the pending list.
-     - ``release-2`` and ``release-3`` sign-off ``routing`` and ``lvs``
-       (open)
+     - The ECO stage moves the cells of each net that the router's report
+       names against VDD or VSS, with a pin within 0.3 um of the fault,
+       beside the strap pair, and reroutes their nets. Columns free of
+       cells under the strap pairs had cleared both too, but left 731
+       pieces of row without a tap and 89 ps of clock slew, and were taken
+       out.
+     - ``top-trial-6``; ``release-5`` sign-off ``routing`` and ``lvs``
    * - LR-17
      - The top's ECO stage read the port budgets of the tree stage's SDC,
        whose reference register stood 7.8 ps later at FF than the one that

@@ -8,7 +8,7 @@ hardened slice ``lsq_slice`` around its own spine logic. Its ports, protocols
 and registers are given in *Estella-LSQ interface*, and its floorplan and
 budgets in *Estella-LSQ specification*. Positions below are in um from the
 block's south-west corner in orientation R0 and are read from the final
-database of the release run ``release-3``.
+database of the release run ``release-5``.
 
 Outline and orientation
 =======================
@@ -313,19 +313,19 @@ is outside this budget.
      - run
    * - power of the spine, TT, bench run ``test=workload``
      - 15.2 mW
-     - ``release-3`` sign-off
+     - ``release-5`` sign-off
    * - power of one slice, TT, the same run's activity in ``u_slice0``
      - 36.5 mW, more than half of it in the memories
-     - ``release-3`` sign-off
+     - ``release-5`` sign-off
    * - power of one block, spine and four slices
      - 161.4 mW, about 2.6 W for sixteen
-     - ``release-3`` sign-off
+     - ``release-5`` sign-off
    * - slice drop, VDD and VSS
      - 0.67% and 0.66%
-     - ``release-3`` sign-off
+     - ``release-5`` sign-off
    * - top drop with the bump plan and each slice drawing its own run's power, VDD and VSS
      - 1.20% and 1.17%
-     - ``release-3`` sign-off
+     - ``release-5`` sign-off
 
 The top's analysis draws each slice's current from its own sign-off run, so the
 two levels' drops add to at most 1.87% on one rail against the 3% limit.

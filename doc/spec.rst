@@ -886,9 +886,13 @@ Routing and power
 
 Signal routing uses M1 to M6 in the slice and M1 to M7 at the top. M8 and M9
 carry power. The slice's supply pins are its M6 straps, and the top drops to
-them through M7 straps every 5.4 um over each slice. In the spine the M7
-straps stand 10.8 um apart, so that the signals passing the keep-out keep most
-of M7, and the spine's rails join them directly.
+them through M7 straps every 2.7 um over each slice. In the spine the M7
+straps are 0.416 um pairs every 16.2 um, joined straight to the M1 and M2 rails
+by via stacks, so that the signals passing the keep-out keep most of M3 to M7.
+At 5.4 um the straps and their stacks took a quarter of those layers in the
+spine, and at 10.8 um the stacks' pads still closed 11% of its M3 and M5
+tracks. Where the router can reach a pin only through a stack's pads, the ECO
+stage moves the cell beside the strap pair and routes its nets again.
 
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add: 1% in the slice and 2% at the top. The analysis takes 1.5 mW
@@ -1256,9 +1260,7 @@ the north pins. A 70 um spine overflowed its global route at
 both places (``top-trial-2``), and it is 108 um wide, which leaves two strips
 of 39.5 um beside the box. The slice keeps its routed area and is made taller
 and narrower to hold the die at 1.6 to 1: 2 x 140.7 + 108 = 389.4 um wide, and
-two slices and the channel 2 x 117.9 + 7.85 = 243.7 um high. The spine's M7
-straps stand 10.8 um apart, because at 5.4 um they and their via stacks took a
-quarter of M3 to M7 in the spine. The same straps feed the slices.
+two slices and the channel 2 x 117.9 + 7.85 = 243.7 um high.
 
 Verification
 ============
@@ -1416,10 +1418,15 @@ as the plan was. Three changes have been made since the freeze.
 Release
 =======
 
-Release 1.0 is the design of commit 57903f6, built by ``make signoff`` in the
-release run ``release-3`` and handed off by ``make handoff`` from its
-databases. It is not signed off. The slice gives SIGNOFF PASS, also under
-``--release``. The top gives SIGNOFF OPEN, open only on two router markers and
-one short to VSS at the spine's strap via stacks, which stand in the pending
-list with their figures and causes. Flat timing across both levels meets setup
-at SS and hold at FF in both modes.
+Release 1.1 is the design of commit 0590e1f, built by ``make signoff`` from a
+clean checkout and an empty build folder in the release run ``release-5`` and
+handed off by ``make handoff`` from its databases. It is signed off. Both
+levels give SIGNOFF PASS, also under ``--release``, and the project's flat
+timing, scan shift, scan input, layout and reset checks pass on the same
+databases. The placed cell count stays above the requirement's estimate, for
+the reasons given under sizes, and stands in the pending list.
+
+Release 1.0 was the design of commit 57903f6, from the release run
+``release-3``. It was not signed off: the top was left with a short and a
+spacing fault to VSS on M3 at the spine's strap via stacks, which the ECO
+stage of release 1.1 clears.

@@ -510,3 +510,33 @@ table give the tool's lines, the diagnosis and what followed.
      - clean (sign-off's DRC); 0 router markers
      - not counted
      - 389.4 x 243.8 um
+   * - ``release-5``
+     - ``lsq_slice``
+     - sign-off, SIGNOFF PASS, also under ``--release`` (from an empty folder at commit 0590e1f)
+     - +3.8 in sign-off
+     - 0.0
+     - +6.2 in sign-off
+     - 0
+     - clean
+     - 37,705
+     - 140.7 x 117.9 um, 51.7%
+   * - ``release-5``
+     - ``lsq_top``
+     - sign-off, SIGNOFF PASS, also under ``--release``; release 1.1
+     - +1.6 in sign-off
+     - 0.0
+     - +7.1 in sign-off
+     - 0
+     - clean
+     - 43,058 with 4 slices
+     - 389.4 x 243.8 um
+   * - ``release-5``
+     - both
+     - flat timing on extracted wires, every loaded driver annotated
+     - +2.0 in ``func``, +5,372.8 in ``shift``
+     - 0.0
+     - +1.5 in both modes
+     - not run
+     - not run
+     - not counted
+     - not measured

@@ -12,62 +12,56 @@ spine, which is the top level's own logic (`lsq_top`).
 
 ![The routed top level: four slices in mirrored pairs, the spine between them, the monitor keep-out one third up the spine](runs/top_route.png)
 
-The picture is the routed top level of the release run `release-3` (see `runs/`) with the slices'
+The picture is the routed top level of the release run `release-5` (see `runs/`) with the slices'
 own layout, drawn on M3 to M5 by `scripts/layout_picture.py`.
 
 ## Status
 
-This is **release 1.0**, the design of commit 57903f6, built and judged by the release run
-`release-3`. The design is **not signed off**. `signoff`, the installed sign-off command, alone
-decides SIGNOFF PASS, and it gives:
+This is **release 1.1**, the design of commit 0590e1f, built by `make signoff` from a clean checkout
+and an empty build folder in the release run `release-5` (3 h 14 min). The design is **signed off**:
+`signoff`, the installed sign-off command, which alone decides SIGNOFF PASS, gives
 
-- `lsq_slice`: SIGNOFF PASS with 29 checks, also under `--release`, on the slice that `make` built
-  unattended from an empty build folder in `release-2` (commit 44199fb, the same slice inputs).
-- `lsq_top`: SIGNOFF OPEN. Every check but two passes. Its router check finds 2 markers and LVS 1
-  short, a signal net to VSS on M3 where cells stand under the via stacks from the spine's rails to
-  its M7 straps. Under `--release`, where nothing may be open, the top fails on those two items.
+- `lsq_slice`: SIGNOFF PASS with 29 checks, also under `--release`;
+- `lsq_top`: SIGNOFF PASS with 30 checks, also under `--release`.
 
-Three attempts have missed the two open items: the ECO stage's reroute, a reroute of the two nets
-from their guides, and columns kept free of cells under the strap pairs. The columns cleared them in
-`release-2` but cut the rows into pieces without a tap and changed the clock tree, so they were
-taken out again. Both stand in `signoff/pending` with their figures and causes. Flat timing of both
-levels on extracted wires, every loaded driver annotated, meets setup at SS and hold at FF in both
-modes. The project's scan shift, scan input, layout and reset checks pass on the final databases,
-and `make handoff` built the hand-off views from them. CI passes on a clean checkout (`ci-11`, on
-commit df2290f). `runs/signoff.csv` holds both levels' recorded figures. Every figure rests on the
+The project's own checks pass on the same databases: flat timing of both levels on extracted wires,
+every loaded driver annotated, at setup at SS and hold at FF in both modes, scan shift through all
+40 chains, the scan inputs, the layout figures and the four-state reset check. `make handoff` built
+the hand-off views from them. Release 1.0 (commit 57903f6, run `release-3`) left the top SIGNOFF
+OPEN on a short and a spacing fault to VSS on M3, where cells stood under the via stacks from the
+spine's rails to its M7 straps. The ECO stage now moves such cells beside the strap pair and routes
+their nets again (`top-trial-6`). `runs/signoff.csv` holds the figures recorded by sign-off in
+`slice-run-8` and `top-run-6`, and those of `release-5` lie within its 2%. Every figure rests on the
 memories' typical-only views, so timing, power and IR figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | slice +3.8 ps and top +1.6 ps in sign-off; flat +2.1 ps in `func` and +5,372.9 ps in `shift` | `release-3` |
-| hold at FF | 0 ps | slice +6.2 ps and top +7.0 ps in sign-off; flat +1.5 ps in `func` and `shift` (slice 2's overflow report into the commit sequencer) | `release-3` |
-| clock slew at TT, port-register skew | 60 ps, 55.6 ps | slice 38.3 ps and 20.2 ps; top 43.5 ps and 42.4 ps | `release-3` |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | slice +3.8 ps and top +1.6 ps in sign-off; flat +2.0 ps in `func` and +5,372.8 ps in `shift` | `release-5` |
+| hold at FF | 0 ps | slice +6.2 ps and top +7.1 ps in sign-off; flat +1.5 ps in `func` and `shift` (slice 2's overflow report into the commit sequencer) | `release-5` |
+| clock slew at TT, port-register skew | 60 ps, 55.6 ps | slice 38.3 ps and 20.2 ps; top 43.5 ps and 42.4 ps | `release-5` |
 | load throughput, random cache hits on four ports | at least 2.4 a cycle | 2.734 | bench `test=workload` |
 | cache-hit load latency, farthest slice | at most 11 cycles | 7 | bench `test=latency` |
-| arrival stage in one cycle | one cycle | worst setup slack at SS in sign-off on the arrival stage's endpoints (`u_queue/e3_*`) +3.9 ps | `release-3` (slice as `slice-run-8`) |
-| slice utilisation | 53% | 51.7% with the macros after the ECO stage, on 140.7 x 117.9 um (16,593 um2, goal at most 16,600) | `release-3` |
-| outline ratio | about 1.6:1 | 389.4 x 243.8 um, 1.60:1 (94,951 um2, goal at most 95,000) | `release-3` |
-| channels | at most 10 um | 7.85 um between north and south slices | `release-3` |
+| arrival stage in one cycle | one cycle | worst setup slack at SS in sign-off on the arrival stage's endpoints (`u_queue/e3_*`) +3.9 ps | `release-5` |
+| slice utilisation | 53% | 51.7% with the macros after the ECO stage, on 140.7 x 117.9 um (16,593 um2, goal at most 16,600) | `release-5` |
+| outline ratio | about 1.6:1 | 389.4 x 243.8 um, 1.60:1 (94,951 um2, goal at most 95,000) | `release-5` |
+| channels | at most 10 um | 7.85 um between north and south slices | `release-5` |
 | pins on the spine-facing edge only | slice east edge | 507 of 507 on the east edge, M4 and M6 | `ci-5` |
-| monitor keep-out | no cells, no M1 to M5 | 0 cells over the 29 x 29 um box; placement and routing blockages in place | `release-3` |
-| SLVT share | at most 25% | 1.3% of slice cells, 0.6% of the spine's own | `release-3` |
-| static IR drop | 3% per rail (1% slice, 2% top) | slice VDD 0.67%, VSS 0.66%; top VDD 1.20%, VSS 1.17% with the bump plan and the slices drawing their own run's power, so at most 1.87% on one rail across both levels | `release-3` |
-| routing, DRC, LVS | clean | slice clean; top: DRC clean, 2 router markers and 1 short to VSS at the spine's strap via stacks (open) | `release-3` |
-| cells | about 110,000 | about 193,900 (4 x 37,705 in the slices and 43,054 of the spine's own, taps, buffers and memories included) | `release-3` |
-| line and branch coverage | 90% | 100% and 100% at both levels | `release-3` |
-| scan shift through every chain | every chain | 40 of 40 chains deliver on the final netlists of both levels, and 8 of 8 in the slice alone; the scan inputs reach only scan flops and the slices' scan inputs; no control output is unknown after either reset | `release-3` |
-| mutants | sign-off's bar | passed at both levels; 2 survivors in the top's draw and 2 in the slice's, which the specification explains | `release-3` |
+| monitor keep-out | no cells, no M1 to M5 | 0 cells over the 29 x 29 um box; placement and routing blockages in place | `release-5` |
+| SLVT share | at most 25% | 1.3% of slice cells, 0.6% of the spine's own | `release-5` |
+| static IR drop | 3% per rail (1% slice, 2% top) | slice VDD 0.67%, VSS 0.66%; top VDD 1.20%, VSS 1.17% with the bump plan and the slices drawing their own run's power, so at most 1.87% on one rail across both levels | `release-5` |
+| routing, DRC, LVS | clean | clean at both levels (sign-off's DRC on 195 of 975 windows; LVS traces metal and vias to the cells' pins, since the kit has no LVS deck) | `release-5` |
+| cells | about 110,000 | about 193,900 (4 x 37,705 in the slices and 43,054 of the spine's own, taps, buffers and memories included) | `release-5` |
+| line and branch coverage | 90% | 100% and 100% at both levels | `release-5` |
+| scan shift through every chain | every chain | 40 of 40 chains deliver on the final netlists of both levels, and 8 of 8 in the slice alone; the scan inputs reach only scan flops and the slices' scan inputs; no control output is unknown after either reset | `release-5` |
+| mutants | sign-off's bar | passed at both levels; 2 survivors in the top's draw and 2 in the slice's, which the specification explains | `release-5` |
 
 The cell count is well over the requirement's estimate. The specification's sections on sizes give
 the reasons (the flip-flop predictor, the 16-to-1 crossbar payload, the response buffers that the
 credit loops need, and the hold buffers that the clock trees call for) and the placed counts of each
 level, and no function was added or removed to move it.
 
-Open, in `signoff/pending` with their figures and causes: the top's two router markers and its
-short to VSS, and the placed cell count against the requirement's estimate. The release run's build
-folder held `release-2`'s databases, so the slice of release 1.0 was built from an empty folder in
-`release-2` and its top from the floorplan on in `release-3`. `runs/release-3.rst` says what was
-run and what was not.
+Open, in `signoff/pending` with its figure and cause: the placed cell count against the
+requirement's estimate. `runs/release-5.rst` says what was run and what was not.
 
 ## Using the repository
 
