@@ -540,3 +540,13 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - not counted
      - not measured
+   * - ``ci-12``
+     - both
+     - the landing checks on a fresh clone of commit e71c303 (10 passed in 380 s)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not counted
+     - not measured

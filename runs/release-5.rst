@@ -54,7 +54,9 @@ The lock check is not applicable in the release folder, which lies outside the p
 tree. Run on its own in the working tree at the end of the run (``--only lock``), it passed at both
 levels. The antenna check is not applicable because the kit gives no antenna
 rules. The DRC deck ran on 195 of the die's 975 windows, as in every run. ``make handoff`` then
-built the hand-off folder from these databases.
+built 42 files from these databases in 316 s, with a manifest naming commit 0590e1f and each file's
+checksum, and found the slice's model and abstract written again from its final database equal to
+the committed views.
 
 .. list-table::
    :header-rows: 1
