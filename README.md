@@ -27,12 +27,13 @@ and an empty build folder in the release run `release-5` (3 h 14 min). The desig
 The project's own checks pass on the same databases: flat timing of both levels on extracted wires,
 every loaded driver annotated, at setup at SS and hold at FF in both modes, scan shift through all
 40 chains, the scan inputs, the layout figures and the four-state reset check. `make handoff` built
-the hand-off views from them. CI passes on a clean checkout (`ci-12`, on commit e71c303). Release 1.0 (commit 57903f6, run `release-3`) left the top SIGNOFF
-OPEN on a short and a spacing fault to VSS on M3, where cells stood under the via stacks from the
-spine's rails to its M7 straps. The ECO stage now moves such cells beside the strap pair and routes
-their nets again (`top-trial-6`). `runs/signoff.csv` holds the figures recorded by sign-off in
-`slice-run-8` and `top-run-6`, and those of `release-5` lie within its 2%. Every figure rests on the
-memories' typical-only views, so timing, power and IR figures are estimates.
+the hand-off views from them. CI passes on a clean checkout (`ci-12`, on commit e71c303). Release
+1.0 (commit 57903f6, run `release-3`) left the top SIGNOFF OPEN on a short and a spacing fault to
+VSS on M3, where cells stood under the via stacks from the spine's rails to its M7 straps. The ECO
+stage now moves such cells beside the strap pair and routes their nets again (`top-trial-6`).
+`runs/signoff.csv` holds the figures recorded by sign-off in `slice-run-8` and `top-run-6`, and
+those of `release-5` lie within its 2%. Every figure rests on the memories' typical-only views, so
+timing, power and IR figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
