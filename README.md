@@ -12,8 +12,10 @@ spine, which is the top level's own logic (`lsq_top`).
 
 ![The routed top level: four slices in mirrored pairs, the spine between them, the monitor keep-out one third up the spine](runs/top_route.png)
 
-The picture is the routed top level of the release run `release-5` (see `runs/`) with the slices'
-own layout, drawn on M3 to M5 by `scripts/layout_picture.py`.
+The picture is the floorplan of the routed top level of the release run `release-5` (see `runs/`):
+slice outlines, the memories inside them, the spine's M7 strap pairs and the monitor keep-out over the
+placed cells, drawn from its databases and GDS by `scripts/layout_geometry.py` and
+`scripts/layout_picture.py`.
 
 ## Status
 
