@@ -381,3 +381,81 @@ is fixed at its cause, and the run named last shows the result.
        project's SDC, so both choose the reference on the extracted tree.
      - ``release-2``; ``release-3`` sign-off ``slack`` (stage +7.7 ps,
        sign-off +7.0 ps)
+
+Counter ECO review
+==================
+
+The counter ECO of release 1.2 (``OPERATIONS`` and ``CYCLES``) was reviewed
+as the plan was, by a reviewer given only the requirements, the specification
+and the change, who worked cases at resets, clears, wrap and concurrent AXI
+traffic through the interface text and the patch. CR-1 to CR-6 are the
+findings. Cases that held include a clear in mid-traffic with four operations
+accepted at every edge, back-to-back clears, a read at the edge of a clear,
+a core reset in mid-traffic with an operation accepted at its take-hold edge,
+an AXI reset alone, and reads at unequal distances at the two ends of a
+window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - CR-1
+     - The interface claimed that any interval of up to 2^32 cycles is
+       measured across a wrap. A window of exactly 2^32 cycles reads a
+       ``CYCLES`` difference of 0, and ``OPERATIONS``, at up to 4 an edge,
+       wraps twice in a 2^31-cycle window, so software at 2.4 operations a
+       cycle would compute 0.40.
+     - serious
+     - The interface bounds a measured window to under 2^30 edges (about
+       1.19 s), asks longer ones to be read at least that often, and rules
+       out a clear or core reset inside the window.
+     - bench ``test=workload`` (differences modulo 2^32); the counter wrap
+       check on the ECO's netlist
+   * - CR-2
+     - The interface said that ``OPERATIONS`` grows at the edge at which an
+       operation is accepted, while its read rule and the RTL add it two
+       edges later, so a bench built on that sentence fails a read two edges
+       after the transfer.
+     - minor
+     - The sentence gives the growth at edge e from the transfers at edge
+       e-2. The RTL is unchanged.
+     - bench ``test=registers``, exact counts around a clear
+   * - CR-3
+     - A ``CMD`` clear accepted in the last ``axi_clk`` cycle of a core
+       reset is still held as the core leaves reset, and ``command_seen``,
+       reset to 0, took it as new, so the counters cleared at edge 3 and
+       ``CYCLES`` read one lower. A predictor clear took the same path.
+     - minor
+     - ``command_seen`` leaves reset set, so that such a command has no
+       effect, and the interface says which writes have none.
+     - bench ``test=resets``
+   * - CR-4
+     - The read paragraph used R, R1 to R4 and their offsets without saying
+       that they count ``clk`` edges, so software counting ``axi_clk``
+       edges computes half the error of unequal read distances.
+     - minor
+     - The paragraph counts every edge in ``clk`` edges, as the ``CMD``
+       paragraph does.
+     - interface text
+   * - CR-5
+     - A ``CMD`` write whose handshake completes at the edge at which the
+       AXI reset takes hold is dropped without a response, which the
+       interface left open. This is the behaviour of release 1.1.
+     - minor
+     - The interface states it for every transfer at that edge. The RTL is
+       unchanged.
+     - interface text
+   * - CR-6
+     - The change came without a bench patch, so no test read the new
+       registers and a mutant such as a ``CYCLES`` increment of 0 would
+       survive, and the specification did not describe the counters.
+     - serious
+     - The ECO's bench patch checks both counters against the bench's own
+       counts, and the specification describes them.
+     - bench runs of ``signoff/lsq_top_counters.toml``; its coverage and
+       mutants

@@ -691,6 +691,16 @@ The registers are 32 bits wide at byte addresses of the AXI4-Lite slave.
      - RO
      - 0
      - line reads sent to L2, all slices
+   * - 0x028
+     - ``OPERATIONS``
+     - RO
+     - 0
+     - memory operations accepted on the four request ports (release 1.2)
+   * - 0x02C
+     - ``CYCLES``
+     - RO
+     - 0
+     - ``clk`` cycles (release 1.2)
 
 .. list-table:: Register fields
    :header-rows: 1
@@ -712,7 +722,8 @@ The registers are 32 bits wide at byte addresses of the AXI4-Lite slave.
      - Writing 1 clears the predictor in every slice.
    * - ``CMD``
      - 1
-     - Writing 1 clears the event and load counters.
+     - Writing 1 clears the event and load counters, ``OPERATIONS`` and
+       ``CYCLES``.
    * - ``STATUS``
      - 0
      - The core domain is out of reset.
@@ -733,15 +744,48 @@ the AXI domain. The core sees a ``CTRL`` change from the next ``clk`` edge,
 and a load that reaches its slice's predictor within a few cycles of it may use
 either setting.
 
+``OPERATIONS`` and ``CYCLES`` were added by the counter ECO of release 1.2,
+and release 1.1 answers both addresses as unlisted ones. ``OPERATIONS`` grows
+at each ``clk`` edge e by the number of request ports that accepted an
+operation at edge e-2, from 0 to 4. Operations that the spine drops, because
+their slot is not in flight, count like any other. ``CYCLES`` grows by one at
+every ``clk`` edge at which the core domain is out of reset.
+
 A ``CMD`` write acts exactly once in the core. When it is accepted at edge A,
 which is both an ``axi_clk`` and a ``clk`` edge, a counter clear acts at
 ``clk`` edge A+1. After the clear the counters count the events driven on the
 event port from edge A+1 on and the flushes accepted from edge A on.
 ``LOAD_HITS`` and ``LOAD_MISSES`` count pulses from the slices that are not
 aligned with the ports, so a load in progress at the clear may fall on either
-side. A predictor clear takes effect in every slice at ``clk`` edge A+4, and a
+side. After the clear, ``OPERATIONS`` counts the operations accepted from edge
+A on, and ``CYCLES`` counts the edges from A+2 on. A predictor clear takes effect in every slice at ``clk`` edge A+4, and a
 load that reads its predictor near that edge may see either state. During a
-core reset a ``CMD`` write is answered OKAY and has no effect.
+core reset a ``CMD`` write is answered OKAY and has no effect, and so has one
+accepted at ``clk`` edge 1 or 2 after ``rst_n`` rises (release 1.2; in release
+1.1 a write at the last ``axi_clk`` edge of those two acted once at edge 3).
+
+In this paragraph every edge is a ``clk`` edge, as A is above, and a read is
+accepted at an ``axi_clk`` edge, which is also a ``clk`` edge. A read accepted
+at edge R returns in ``OPERATIONS`` the operations accepted at edges up to R-3,
+and in ``CYCLES`` the edges up to R-1, each since the last clear or core reset.
+After a core reset, ``CYCLES`` counts from edge 3 after ``rst_n`` rises, and
+the window of ``OPERATIONS`` is edges 1 to R-3, in which no operation is
+accepted before edge 4. Both windows of one read therefore hold the same
+number of edges, and that of ``OPERATIONS`` lies two edges earlier.
+
+Software measures the rate over an interval by reading ``OPERATIONS`` and then
+``CYCLES`` at its start and again at its end, and dividing the difference of
+the ``OPERATIONS`` values by that of the ``CYCLES`` values, each taken modulo
+2^32. With reads accepted at edges R1 (``OPERATIONS``) and R2 (``CYCLES``) at
+the start and R3 and R4 at the end, the operations counted are those accepted
+at edges R1-2 to R3-3, which are R3-R1 edges, and the cycles counted are
+R4-R2. The quotient is exact when the two reads are the same distance apart at
+both ends, and otherwise its cycle count is off by (R4-R2)-(R3-R1). No clear
+and no core reset may fall between the first read and the last. The
+differences are correct across a wrap of either counter as long as R3-R1 is
+below 2^30 edges (about 1.19 s), because ``OPERATIONS`` grows by at most 4 at
+an edge. A longer interval must be read at least that often, with the
+differences added up in a wider variable.
 
 A read of an unlisted address returns 0 with SLVERR, and a write to one is
 ignored with SLVERR. A write to a read-only register is ignored with OKAY.
@@ -821,7 +865,9 @@ AXI reset alone
 From the edge at which the AXI reset takes hold until it ends,
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, and
 ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, so a response that was waiting
-is dropped. ``CTRL`` returns to its reset value, which the core sees from the
+is dropped. A transfer whose handshake completes at the edge at which the
+reset takes hold is dropped without a response, so a ``CMD`` write accepted
+there has no effect. ``CTRL`` returns to its reset value, which the core sees from the
 next ``clk`` edge. A ``CMD`` write accepted before the reset took hold acts
 once. The core keeps running, and no block, entry, counter or L2 transfer is
 affected.

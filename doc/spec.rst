@@ -160,8 +160,8 @@ Spine
        keeps the epoch and routes fill beats by id.
    * - counters
      - ``lsq_spine_counters``
-     - Event counters, and the registered ``CTRL`` and ``CMD`` signals toward
-       the slices.
+     - Event counters, the operation and cycle counters of release 1.2, and
+       the registered ``CTRL`` and ``CMD`` signals toward the slices.
    * - AXI4-Lite registers
      - ``lsq_axi_regs``
      - Control and command registers, and the read path of status and
@@ -239,6 +239,24 @@ between two writes, so each command acts once. A counter clear written at
 with every event driven at ``clk`` edge A or earlier. Each slice pulses
 ``stat_hit`` with every response whose last bank lookup hit and ``stat_miss``
 with every miss it sends. ``STATUS[15:8]`` is the mask of slots in flight.
+
+``OPERATIONS`` and ``CYCLES`` were added by the counter ECO of release 1.2.
+Each ingress queue registers its port's handshake in a flag of its own beside
+the port buffer, and the counter block registers the four flags once more,
+counts them and adds the count, so an operation accepted at ``clk`` edge t
+reaches ``OPERATIONS`` at edge t+2. The flag sits at the port because
+``req2_valid`` into its ingress entry is the top's worst setup path (+1.6 ps
+in ``release-5``), the counter block lies some 200 um south by the AXI
+registers, and the flag adds only one gate input to ``req{p}_valid`` next to
+its port buffer. The flag has no reset, because ``req{p}_ready`` is low
+throughout a core reset and the counter block's own stage is reset.
+``CYCLES`` adds one at every edge. Both clear with the other counters and
+wrap at 2^32. ``command_seen``, the register that finds the first core cycle
+of a ``CMD`` pulse, leaves a core reset set since release 1.2, so that a
+command written in the last ``axi_clk`` cycles of the reset, which the core
+still sees as it leaves reset, has no effect. In release 1.1 such a write
+cleared the counters once at the first edge out of reset and left ``CYCLES``
+one lower (review row CR-3).
 
 Slice
 =====
@@ -1414,6 +1432,32 @@ as the plan was. Three changes have been made since the freeze.
        comparison of the slice's netlist with its RTL could not pair 10
        outputs and 97 registers through the merged and transposed names
        (``slice-run-7``).
+
+Release 1.2 leaves the RTL of release 1.1 as it is. Its change is the patch
+``eco/rtl.patch``, which ``make`` applies to a copy under ``build/eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - patch
+     - change
+     - reason
+   * - ``eco/rtl.patch``
+     - ``OPERATIONS`` and ``CYCLES`` in ``lsq_spine_counters``, and their two
+       addresses in the read multiplexer and the write decode of
+       ``lsq_axi_regs``.
+     - The counter ECO of release 1.2.
+   * - ``eco/rtl.patch``
+     - Each ``lsq_ingress`` registers its port's handshake in ``accepted``,
+       beside its port buffer.
+     - ``req2_valid`` into its ingress entry is the top's worst setup path,
+       so the count must not load the port's nets with a wire to the south
+       of the spine (see `Counters and registers`_).
+   * - ``eco/rtl.patch``
+     - ``command_seen`` in ``lsq_spine_counters`` leaves reset set.
+     - Review row CR-3: a ``CMD`` write in the last ``axi_clk`` cycle of a
+       core reset acted once as the core left reset.
 
 Release
 =======

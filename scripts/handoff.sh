@@ -2,10 +2,12 @@
 # usage: scripts/handoff.sh, from the project's root (make handoff)
 # The final databases, sign-off reports and output folder default to those of the build folder, and
 # HANDOFF_SLICE, HANDOFF_TOP, HANDOFF_CHECKS, HANDOFF_SIGNOFF, HANDOFF and HANDOFF_WORK override them.
+# HANDOFF_TOP_CONFIG names the top's sign-off configuration, lsq_top_counters for the counter ECO.
 set -u -o pipefail
 
 slice=${HANDOFF_SLICE:-build/flow/lsq_slice}
 top=${HANDOFF_TOP:-build/flow/lsq_top}
+top_config=${HANDOFF_TOP_CONFIG:-lsq_top}
 checks=${HANDOFF_CHECKS:-build/checks}
 signoff=${HANDOFF_SIGNOFF:-build/signoff}
 out=${HANDOFF:-build/handoff}
@@ -14,7 +16,7 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cores=${HANDOFF_CORES:-2}
 committed=views
 python=${PYTHON_EXE:-python3}
-declare -A folder=([lsq_slice]=$slice [lsq_top]=$top)
+declare -A folder=([lsq_slice]=$slice [$top_config]=$top)
 unset LSQ_FLOW
 
 fail() {
@@ -60,7 +62,7 @@ for mode in func shift; do
     done
     inputs+=("constraints/lsq_slice.$mode.sdc" "constraints/lsq_top.$mode.sdc")
 done
-for level in lsq_slice lsq_top; do
+for level in lsq_slice $top_config; do
     inputs+=("$signoff/$level/report.json")
     for net in VDD VSS; do
         inputs+=("$signoff/$level/ir/$net.log" "$signoff/$level/ir/$net.voltage.csv")
@@ -74,7 +76,7 @@ done
 # sign-off judged these files
 # Each level's sign-off report names the hashes of the files it read, the databases under the paths of
 # its configuration's [files], whatever folders are handed off here.
-for level in lsq_slice lsq_top; do
+for level in lsq_slice $top_config; do
     "$python" - "$signoff/$level/report.json" $level "${folder[$level]}/final.odb" <<'EOF' \
         || fail "the last sign-off of $level read other files; run make signoff again"
 import hashlib
@@ -96,7 +98,7 @@ EOF
     done
 done
 for file in "$checks"/flat_timing_*_??.txt; do
-    grep -q '^netlists: build/flow/lsq_top/final.v, build/flow/lsq_slice/final.v$' "$file" \
+    grep -q "^netlists: $top/final.v, build/flow/lsq_slice/final.v\$" "$file" \
         || fail "$file was not timed on the final netlists"
 done
 
@@ -224,7 +226,7 @@ for mode in func shift; do
         deliver "$checks/flat_timing_${mode}_${corner}_paths.rpt" reports/flat_timing_${mode}_${corner}_paths.rpt
     done
 done
-for level in lsq_slice lsq_top; do
+for level in lsq_slice $top_config; do
     for net in VDD VSS; do
         deliver "$signoff/$level/ir/$net.log" reports/ir/$level/$net.log
         deliver "$signoff/$level/ir/$net.voltage.csv" reports/ir/$level/$net.voltage.csv

@@ -1,17 +1,18 @@
 #!/bin/bash
 # usage: scripts/reset_x.sh [PATCH]
-# With a patch, the RTL is copied under build/checks and patched before the run.
+# With a patch, the RTL is copied under build/checks and patched before the run. RESET_X_RTL names
+# another RTL folder, and RESET_X_WORK the work folder.
 set -u
 
 patch_file=${1:-}
-work=build/checks/reset_x
-rtl=rtl
+work=${RESET_X_WORK:-build/checks/reset_x}
+rtl=${RESET_X_RTL:-rtl}
 
 if [ -n "$patch_file" ]; then
     work=build/checks/cases/$(basename "$(dirname "$patch_file")")
     rm -rf "$work/rtl"
     mkdir -p "$work"
-    cp -r rtl "$work/rtl"
+    cp -r "$rtl" "$work/rtl"
     if ! patch --quiet --forward --directory="$work" -p1 < "$patch_file"; then
         echo "FAIL reset_x: $patch_file does not apply to the RTL"
         exit 2

@@ -1,7 +1,7 @@
 #!/bin/bash
 # usage: scripts/scan_shift.sh slice|top [SED]
-# The databases default to the flow's placed ones, and SLICE_DB and TOP_DB override them. With a sed
-# script, the level's netlist is edited by it before the run.
+# The databases default to the flow's placed ones, and SLICE_DB and TOP_DB override them, as SCAN_WORK
+# does the work folder. With a sed script, the level's netlist is edited by it before the run.
 set -u
 
 level=${1:-}
@@ -15,7 +15,7 @@ slice_db=${SLICE_DB:-build/flow/lsq_slice/results/asap7/lsq_slice/base/3_place.o
 top_db=${TOP_DB:-build/flow/lsq_top/results/asap7/lsq_top/base/3_place.odb}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells=$flow_home/platforms/asap7/verilog/stdcell
-work=build/checks/scan_$level
+work=${SCAN_WORK:-build/checks/scan_$level}
 if [ -n "$edit" ]; then
     work=build/checks/cases/$(basename "$(dirname "$edit")")
 fi
