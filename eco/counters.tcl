@@ -543,5 +543,57 @@ proc import_counters {} {
 }
 set ::eco_edits import_counters
 
+# A pin without access points (DRT-1231) stopped the router on a scan enable pin of an ingress entry
+# that the ECO had not touched (eco-trial-1), and the shared script then routes every net again. With
+# the wires of that cell's own nets destroyed, the next route stopped on the same pin (eco-trial-2),
+# since the wires of its neighbours' nets, routed after it in the flow, cover every access point. The
+# wires of every net of the cells within 2 um of the failing cell are destroyed instead, and the route
+# runs again, up to three times. The shared script captures the router's output, so the capture is
+# ended to read the pin and started again for the shared script.
+rename detailed_route stock_detailed_route
+proc detailed_route {args} {
+    set block [ord::get_db_block]
+    set reach [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    for {set attempt 1} {true} {incr attempt} {
+        if {![catch {stock_detailed_route {*}$args} message]} {
+            return
+        }
+        if {$attempt > 3 || [catch {utl::teeStringEnd} output]} {
+            error $message
+        }
+        utl::teeStringBegin
+        if {![regexp {DRT-1231\] Pin (\S+) does not have} $output -> pin]} {
+            error $message
+        }
+        set failing [$block findInst [regsub {/[^/]*$} $pin {}]]
+        if {$failing eq "NULL"} {
+            error $message
+        }
+        set box [$failing getBBox]
+        set nets {}
+        foreach inst [$block getInsts] {
+            set other [$inst getBBox]
+            if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
+                    || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        set destroyed 0
+        dict for {name net} $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        note "route stopped on $pin without access points (DRT-1231), $destroyed nets of the cells around it routed again"
+    }
+}
+
 source flow/common/eco.tcl
 close $::eco_report
