@@ -1330,6 +1330,56 @@ checks its outcome, not only that the run ends.
        interface's limit. The read returns the reset value of ``CTRL`` and the
        write is answered OKAY and takes effect.
 
+The counters of release 1.2 are checked in every run of the ECO's bench
+(``signoff/lsq_top_counters.toml``), which reads ``OPERATIONS`` and ``CYCLES``
+exactly against its own count of the transfers on the ports and of the
+``clk`` edges, with the edge arithmetic of the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - case
+     - run
+     - checked
+   * - clear in mid-traffic
+     - ``test=registers``
+     - Eight clears, each accepted at the edge of a read of one of the
+       counters, while hit loads are accepted on the ports in the edges
+       around it, with edges of one to four transfers and refused requests
+       among them. The read returns the count before the clear.
+   * - core reset alone
+     - ``test=resets``
+     - Both counters read 0 while the reset holds. Reads back to back
+       across its end give the counts from edge 3 after ``rst_n`` rises, and
+       the probes accepted in the first cycle of ready are counted. Clears
+       accepted from two edges before to five edges after ``rst_n`` rises
+       have no effect at edges 1 and 2 and act at edges 3 and 4 (CR-3).
+   * - AXI reset alone
+     - ``test=resets``
+     - The core keeps counting. Reads of both counters held through the
+       reset are accepted in the first cycle of ``s_axi_arready`` and give
+       the exact counts, and a clear whose response waits when the reset
+       comes acts once.
+   * - rate over a window
+     - ``test=workload``
+     - ``OPERATIONS`` and then ``CYCLES`` are read, 8 edges apart, at both
+       ends of the window of the load throughput, and ``FIGURE
+       counted_throughput`` is their quotient, checked against the bench's
+       own count of the same window.
+   * - wrap at 2^32
+     - the counter wrap check on the ECO's netlist
+     - No RTL run reaches 2^32 cycles and no port presets a counter, so the
+       bench checks only that its differences are taken modulo 2^32. The
+       project's counter wrap check loads a start value just below 2^32
+       into each counter through the scan chains of the final netlist, runs
+       the design, and reads the wrapped value over AXI4-Lite.
+
+A mutant that holds a high bit of either counter at 0 takes 2^k cycles or
+operations to show. The longest run, ``test=predictor``, reaches ``CYCLES``
+bit 16 and the workload ``OPERATIONS`` bit 14, so bits 17 to 31 of ``CYCLES``
+and 15 to 31 of ``OPERATIONS`` would survive if drawn.
+
 The sign-off mutant draws leave four mutants alive, two in the top's draw and
 two in the slice's, and no test at the register-transfer level can kill them.
 

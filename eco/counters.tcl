@@ -220,50 +220,66 @@ proc import_cone {} {
         $d connect $new
     }
     note "[llength $added] cells added, $reused gates of the database reused, [llength $old_nets] register inputs reconnected"
-    return $added
+    return [list $added $old_nets]
 }
 
-# Removes the cells that drive nothing any more, and then their input nets, until none is left.
-proc sweep_dead {} {
+# Removes the cells that drive nothing any more, from the old inputs of the changed registers back
+# through their cones, and then their input nets. Only cells that lost their last load in this ECO are
+# removed. The clock tree's load cells drive nothing by design and stay where they are.
+proc sweep_dead {old_nets} {
     set block [ord::get_db_block]
     set removed {}
-    set changed 1
-    while {$changed} {
-        set changed 0
-        foreach inst [$block getInsts] {
-            set master [$inst getMaster]
-            if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed] || [$inst isDoNotTouch]} {
-                continue
-            }
-            set outputs 0
-            set loads 0
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    incr outputs
-                    set net [$iterm getNet]
-                    if {$net ne "NULL"} {
-                        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-                    }
-                }
-            }
-            if {$outputs == 0 || $loads > 0} {
-                continue
-            }
-            set nets {}
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                    lappend nets [$iterm getNet]
-                }
-            }
-            lappend removed [$inst getName]
-            odb::dbInst_destroy $inst
-            foreach net $nets {
-                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-                    odb::dbNet_destroy $net
-                }
-            }
-            set changed 1
+    set queue [lmap net $old_nets {$net getName}]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue name]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+            continue
         }
+        set driver {}
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0} {
+            continue
+        }
+        if {$driver eq ""} {
+            odb::dbNet_destroy $net
+            continue
+        }
+        set master [$driver getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [register $driver] || [$driver isDoNotTouch]} {
+            continue
+        }
+        set used 0
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            set other [$iterm getNet]
+            if {$other eq "NULL" || [$other isSpecial]} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                if {[llength [$other getITerms]] > 1 || [llength [$other getBTerms]] > 0} {
+                    set used 1
+                }
+            } else {
+                lappend inputs [$other getName]
+            }
+        }
+        if {$used} {
+            continue
+        }
+        lappend removed [$driver getName]
+        odb::dbInst_destroy $driver
+        if {[llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+        lappend queue {*}$inputs
     }
     foreach name $removed {
         puts $::eco_report "removed: $name"
@@ -515,8 +531,8 @@ proc stitch_new_flops {flops chains} {
 
 # the edit of the shared ECO script's first round
 proc import_counters {} {
-    set added [import_cone]
-    set removed [sweep_dead]
+    lassign [import_cone] added old_nets
+    set removed [sweep_dead $old_nets]
     place_new $added
 
     set flops [lmap inst $added {expr {[register $inst] ? $inst : [continue]}}]
