@@ -388,7 +388,16 @@ eco-checks:
 	RESET_X_RTL=$(ECO_COPY)/rtl RESET_X_WORK=$(ECO_CHECKS)/reset_x scripts/reset_x.sh || status=1; \
 	exit $$status
 
-eco-signoff: eco-top
+# The frozen table names the cells that the ECO removed, moved or added. It is generated from the start
+# and final databases and committed, and a stage whose cells differ from it stops here.
+.PHONY: eco-frozen
+eco-frozen: $(ECO_WORK)/final.odb
+	openroad -python -no_init -exit eco/frozen_except.py $(TOP_WORK)/final.odb $(ECO_WORK)/final.odb \
+		$(ECO_WORK)/frozen.toml
+	cmp $(ECO_WORK)/frozen.toml signoff/lsq_top_counters.frozen.toml || \
+		{ echo "the ECO's cells differ from signoff/lsq_top_counters.frozen.toml"; exit 1; }
+
+eco-signoff: eco-frozen
 	status=0; \
 	signoff run signoff/lsq_top_counters.toml || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \

@@ -381,7 +381,11 @@ Hand-off views
 ``make handoff`` builds the views below from the final databases of the last
 sign-off run, into ``build/handoff``, with a manifest that gives each file's
 source database, the commit and a checksum. It stops if an input is missing or
-differs from the one that the last sign-off run judged.
+differs from the one that the last sign-off run judged. The top of release
+1.2, after the counter ECO, is handed off the same way into
+``build/handoff_counters``, with the same slice, from the ECO's final database
+and the last sign-off run of ``signoff/lsq_top_counters.toml``. Its ports, pin
+order, outline, slices and abstract footprint are those of release 1.1.
 
 .. list-table::
    :header-rows: 1

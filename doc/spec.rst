@@ -1509,6 +1509,50 @@ Release 1.2 leaves the RTL of release 1.1 as it is. Its change is the patch
      - Review row CR-3: a ``CMD`` write in the last ``axi_clk`` cycle of a
        core reset acted once as the core left reset.
 
+Counter ECO
+===========
+
+Release 1.2 adds ``OPERATIONS`` and ``CYCLES`` to release 1.1 as an ECO on the
+top's routed database, so that the slices, their views, every port, the pin
+order and release 1.1's own build stay as they are. ``make eco-top`` runs it
+unattended.
+
+1. ``make eco-copy`` applies ``eco/rtl.patch`` and ``eco/tb.patch`` to a copy
+   of the RTL and bench under ``build/eco``, and the top is synthesized from
+   that copy with the settings of release 1.1. The netlist is the ECO's
+   ``files.synth``.
+2. ``eco/cone.tcl`` takes from that netlist the fan-in cone of every register
+   that ``eco/registers.tcl`` names as changed (the read data and both
+   responses of the AXI slave, ``command_seen`` and the patch's own
+   registers), down to registers, ports and tie cells.
+3. ``eco/counters.tcl`` runs the top's shared ECO script on release 1.1's
+   final database, its extracted wires and SDC, and brings the cones in
+   within its first round. A register keeps its name, and one whose reset
+   value changed is renamed. A gate whose function and input nets equal those
+   of a cell in the database is that cell, and the netlist's buffers are left
+   to repair. Register outputs and ports map to the nets that the routed
+   logic reads, after the port buffers. The changed registers take the new
+   cones, and the cells that then drive nothing are removed, walking back
+   from their old inputs, so that the clock tree's load cells stay.
+4. Each new cell starts at the centre of the cells it connects to, which puts
+   the counters and the read multiplexer by the AXI registers in the south of
+   the spine and each port flag by its port buffer, and the new cells are
+   legalized with every other cell locked, off the monitor keep-out and off
+   the columns of the spine's strap via stacks. Each new flop is a scan flop
+   on a leaf of the free clock's tree beside a flop of its own module, six at
+   most on one leaf, with that flop's scan enable, and the flops of each
+   module are appended to the nearest core-domain chain (33 for the
+   counters, 36 for the port flags).
+5. The shared script repairs slew, hold to 8 ps and setup to 3 ps, legalizes
+   the new and resized cells alone, routes their nets again, and extracts.
+   Three rounds are taken, the later two on the extracted wires. A pin
+   without access points makes the router stop (DRT-1231), and the wires of
+   the nets of the cells within 2 um of it are then routed again.
+6. The final report and the GDS are made from the result, and
+   ``eco/frozen_except.py`` lists the start cells that were removed or moved
+   and the flops that were added, which ``signoff/lsq_top_counters.frozen.toml``
+   must match.
+
 Release
 =======
 

@@ -3,10 +3,10 @@
 # database inside the first round of the shared ECO script, so that its repair, legalization of the new
 # cells alone, reroute of their nets and extraction serve this change too.
 set ::env(ECO_HOLD_MARGIN) 8
-set ::env(ECO_SETUP_MARGIN) 1
+set ::env(ECO_SETUP_MARGIN) 3
 set ::env(ECO_ROUTE_PASSES) 10
 set ::env(ECO_CONGESTION_ITERATIONS) 30
-set ::env(ECO_ROUNDS) 2
+set ::env(ECO_ROUNDS) 3
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL

@@ -1,4 +1,4 @@
-include = ["signoff/lsq_top_counters.limits.toml", "signoff/lsq_top.common.toml"]
+include = ["signoff/lsq_top_counters.limits.toml", "signoff/lsq_top.common.toml", "signoff/lsq_top_counters.frozen.toml"]
 design = "designs/lsq_top_counters.json"
 
 [files]
