@@ -386,6 +386,8 @@ eco-checks:
 	$(MAKE) --no-print-directory check-scan-inputs check-layout CHECKS=$(ECO_CHECKS) \
 		CHECKS_SLICE_DB=$(SLICE_WORK)/final.odb CHECKS_TOP_DB=$(ECO_WORK)/final.odb || status=1; \
 	RESET_X_RTL=$(ECO_COPY)/rtl RESET_X_WORK=$(ECO_CHECKS)/reset_x scripts/reset_x.sh || status=1; \
+	$(MAKE) --no-print-directory check-counter-wrap COUNTER_WRAP_TOP_DB=$(ECO_WORK)/final.odb \
+		COUNTER_WRAP_COUNTERS="FLUSHES OPERATIONS CYCLES" || status=1; \
 	exit $$status
 
 # The frozen table names the cells that the ECO removed, moved or added. It is generated from the start

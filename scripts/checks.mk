@@ -124,3 +124,23 @@ check-cases-slvt_share:
 	DB=$(CHECKS)/cases/slvt_share.odb $(CHECKS_OPENROAD) scripts/layout_figures.tcl > $(CHECKS)/case_slvt_share.log 2>&1; \
 		status=$$?; grep -E '^(FIGURE slvt|FAIL)' $(CHECKS)/case_slvt_share.log; \
 		test $$status -ne 0 && grep -q '^FAIL SLVT share' $(CHECKS)/case_slvt_share.log
+
+# counter wrap at 2^32, from a start value loaded through the scan chains of the routed levels
+COUNTER_WRAP_TOP_DB ?= build/flow/lsq_top/final.odb
+COUNTER_WRAP_COUNTERS ?= FLUSHES
+
+.PHONY: check-counter-wrap check-cases-counter_wrap_broken_carry
+
+check-counter-wrap:
+	mkdir -p $(CHECKS)
+	SLICE_DB=build/flow/lsq_slice/final.odb TOP_DB=$(COUNTER_WRAP_TOP_DB) scripts/counter_wrap.sh $(COUNTER_WRAP_COUNTERS)
+
+# release 1.1's top with the carry into bit 31 of FLUSHES cut must read 0x80000002 for 0x00000002
+check-cases-counter_wrap_broken_carry:
+	mkdir -p $(CHECKS)/counter_wrap
+	SLICE_DB=build/flow/lsq_slice/final.odb TOP_DB=build/flow/lsq_top/final.odb \
+		scripts/counter_wrap.sh -e tests/cases/counter_wrap_broken_carry/cut_carry.sed FLUSHES \
+		> $(CHECKS)/counter_wrap/case_broken_carry.log 2>&1; \
+		status=$$?; cat $(CHECKS)/counter_wrap/case_broken_carry.log; \
+		test $$status -eq 1 && \
+		grep -q '^FAIL counter_wrap: FLUSHES read 0x80000002, expected 0x00000002$$' $(CHECKS)/counter_wrap/case_broken_carry.log
