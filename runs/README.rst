@@ -550,3 +550,53 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - not counted
      - not measured
+   * - ``eco-trial-1``
+     - ``lsq_top``, counter ECO
+     - detailed route of the ECO stage, stopped at DRT-1231 and the full reroute that followed
+     - not timed after routing
+     - not timed
+     - not timed
+     - none (incremental global route)
+     - 326 after the second pass
+     - 769 added, 844 removed
+     - 389.4 x 243.8 um
+   * - ``eco-trial-2``
+     - ``lsq_top``, counter ECO
+     - detailed route, stopped in its second route at the same DRT-1231
+     - not timed after routing
+     - not timed
+     - not timed
+     - none
+     - 288, then 5,732 after the second route's first pass
+     - 774 added, 847 removed
+     - 389.4 x 243.8 um
+   * - ``eco-trial-3``
+     - ``lsq_top``, counter ECO
+     - detailed route of round 1, stopped
+     - not timed after routing
+     - not timed
+     - not timed
+     - none
+     - 251 after 10 passes (clock load cells removed)
+     - 774 added, 847 removed
+     - 389.4 x 243.8 um
+   * - ``eco-trial-4``
+     - ``lsq_top``, counter ECO
+     - ECO database and GDS, sign-off to its slack checks, flat timing
+     - +1.4 in sign-off; -0.2 flat
+     - 0.0; -0.0002 flat
+     - +3.5 in sign-off; 0.0 flat
+     - none
+     - 0
+     - 774 added, 317 removed, 1 moved
+     - 389.4 x 243.8 um
+   * - ``ci-13``
+     - both and the counter ECO
+     - the landing checks on a fresh clone of commit 2090b95 (13 passed in 1,403 s, under load)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not counted
+     - not measured

@@ -19,17 +19,17 @@ lsq_top,bench_hit_latency,7
 lsq_top,bench_load_throughput,2.734
 lsq_top,bench_window_end_ns,4041
 lsq_top,bench_window_start_ns,705
-lsq_top,cell_area_um2,6816.92
+lsq_top,cell_area_um2,6817.36
 lsq_top,core_area_um2,94951.3
 lsq_top,die_area_um2,94951.3
 lsq_top,excepted_endpoints,92
 lsq_top,exceptions,8
-lsq_top,hold_slack_ns,0.006734
+lsq_top,hold_slack_ns,0.007086
 lsq_top,max_delays_ns,11.111
 lsq_top,multicycles,17
 lsq_top,period_ns,1.111
 lsq_top,power_mw,161.391
-lsq_top,setup_slack_ns,0.004134
+lsq_top,setup_slack_ns,0.001618
 lsq_top,synth_cells,33714
 lsq_top,timed_endpoints,38852
-lsq_top,wire_length_um,608308
+lsq_top,wire_length_um,608335
