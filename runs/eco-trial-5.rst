@@ -67,3 +67,25 @@ Results
    * - ``bench_counted_throughput``
      - none
      - 2.733
+
+Sign-off
+--------
+
+``signoff run signoff/lsq_top_counters.toml --record`` gave SIGNOFF PASS with 31 checks, after the
+slice's whole run of the same day on ``release-5``'s slice. Its frozen figures:
+
+::
+
+    cells_added 859, cells_removed 319, cells_resized 10, cells_moved 2, nets_rerouted 1591
+    setup_slack_ns 0.005, hold_slack_ns 0.008, router_violations 0, drc_violations 0
+    ir_drop_pct 1.20, clock_slew_ps 53.4, bench_counted_throughput 2.733
+    SIGNOFF PASS lsq_top_counters: 31 passed; not applicable: antenna, faults, record
+
+Its figures are recorded in ``runs/signoff.csv``. ``make eco-checks`` passed: flat timing in both
+modes, scan shift through all 40 chains, the scan inputs, the layout figures (0 cells on the
+keep-out, SLVT 0.6% of the spine's cells), the reset check on the patched RTL, and the counter wrap
+check, which read ``OPERATIONS`` 0x4, ``CYCLES`` 0x38 and ``FLUSHES`` 0x2 after loading each at
+0xFFFFFFFC through the scan chains.
+
+Not run: the ``--release`` run was still going when this record was written; ``make handoff`` of the
+ECO top; the release run from an empty build folder.

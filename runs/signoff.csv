@@ -33,3 +33,22 @@ lsq_top,setup_slack_ns,0.001618
 lsq_top,synth_cells,33714
 lsq_top,timed_endpoints,38852
 lsq_top,wire_length_um,608335
+lsq_top_counters,bench_counted_throughput,2.733
+lsq_top_counters,bench_hit_latency,7
+lsq_top_counters,bench_load_throughput,2.734
+lsq_top_counters,bench_window_end_ns,4041
+lsq_top_counters,bench_window_start_ns,705
+lsq_top_counters,cell_area_um2,6885.06
+lsq_top_counters,core_area_um2,94951.3
+lsq_top_counters,die_area_um2,94951.3
+lsq_top_counters,excepted_endpoints,92
+lsq_top_counters,exceptions,8
+lsq_top_counters,hold_slack_ns,0.008011
+lsq_top_counters,max_delays_ns,11.111
+lsq_top_counters,multicycles,17
+lsq_top_counters,period_ns,1.111
+lsq_top_counters,power_mw,161.712
+lsq_top_counters,setup_slack_ns,0.005
+lsq_top_counters,synth_cells,34243
+lsq_top_counters,timed_endpoints,39140
+lsq_top_counters,wire_length_um,616813

@@ -19,9 +19,9 @@ placed cells, drawn from its databases and GDS by `scripts/layout_geometry.py` a
 
 ## Status
 
-This is **release 1.1**, the design of commit 0590e1f, built by `make signoff` from a clean checkout
-and an empty build folder in the release run `release-5` (3 h 14 min). The design is **signed off**:
-`signoff`, the installed sign-off command, which alone decides SIGNOFF PASS, gives
+**Release 1.1** is the design of commit 0590e1f, built by `make signoff` from a clean checkout and an
+empty build folder in the release run `release-5` (3 h 14 min). It is **signed off**: `signoff`, the
+installed sign-off command, which alone decides SIGNOFF PASS, gives
 
 - `lsq_slice`: SIGNOFF PASS with 29 checks, also under `--release`;
 - `lsq_top`: SIGNOFF PASS with 30 checks, also under `--release`.
@@ -29,16 +29,34 @@ and an empty build folder in the release run `release-5` (3 h 14 min). The desig
 The project's own checks pass on the same databases: flat timing of both levels on extracted wires,
 every loaded driver annotated, at setup at SS and hold at FF in both modes, scan shift through all
 40 chains, the scan inputs, the layout figures and the four-state reset check. `make handoff` built
-the hand-off views from them. CI passes on a clean checkout (`ci-12`, on commit e71c303). Release
-1.0 (commit 57903f6, run `release-3`) left the top SIGNOFF OPEN on a short and a spacing fault to
-VSS on M3, where cells stood under the via stacks from the spine's rails to its M7 straps. The ECO
-stage now moves such cells beside the strap pair and routes their nets again (`top-trial-6`).
-`runs/signoff.csv` holds the figures recorded by sign-off in `slice-run-8` and `top-run-6`, and
-those of `release-5` lie within its 2%. Every figure rests on the memories' typical-only views, so
+the hand-off views from them. Release 1.0 (commit 57903f6, run `release-3`) left the top SIGNOFF OPEN
+on a short and a spacing fault to VSS at the spine's strap via stacks, which release 1.1's ECO stage
+clears.
+
+**Release 1.2** adds the read-only counters `OPERATIONS` (0x028) and `CYCLES` (0x02C) to release 1.1
+as an ECO on the top's routed database (`make eco-top`, described in the specification's section
+Counter ECO). The frozen RTL, bench and scripts stay as they are, so `make signoff` alone still builds
+release 1.1, and the RTL and bench changes are the patches in `eco/`. It is **not yet declared**:
+Its ECO stage and sign-off have run on release 1.1's
+routed top as `make` builds it (`eco-trial-5`, on the databases of `release-5`): `signoff run
+signoff/lsq_top_counters.toml` gives SIGNOFF PASS with 31 checks (its `--release` run is still to end), and the project's checks pass on the ECO top
+(flat timing in both modes, scan shift through all 40 chains, the scan inputs, the layout figures, the
+four-state reset check on the patched RTL, and the counter wrap check, which loads each counter just
+below 2^32 through the scan chains and reads it after the wrap). The release run of release 1.2, from
+a clean checkout and an empty build folder through `make release`, has not been made, and neither has
+`make handoff` of the ECO top, so release 1.2 is not declared. CI passes on a clean checkout with the
+ECO's function and constraint checks (`ci-13`, on commit 2090b95).
+
+`runs/signoff.csv` holds the figures that sign-off recorded on the databases of `release-5` for
+`lsq_slice` and `lsq_top`, and those of `eco-trial-5` for `lsq_top_counters`. Every figure rests on the memories' typical-only views, so
 timing, power and IR figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
+| release 1.2 core clock, SS, OCV 5% | 1.111 ns | ECO top +5.0 ps in sign-off (release 1.1 +1.6); flat +3.8 ps in `func` (release 1.1 +2.0) and +5,227.1 ps in `shift` | `eco-trial-5` |
+| release 1.2 hold at FF | 0 ps | ECO top +8.0 ps in sign-off (release 1.1 +7.1); flat +1.1 ps in `func` and `shift` (release 1.1 +1.5) | `eco-trial-5` |
+| release 1.2 rate from `OPERATIONS` and `CYCLES` over AXI4-Lite | at least 2.4 a cycle | 2.733 (bench's own count 2.734) | ECO bench `test=workload` |
+| release 1.2 cells added | at most 2,000 | 859 added (774 from the patched cones, 72 of them flops, and 85 repair buffers), 319 removed, 10 resized, 2 moved, 1,591 nets rerouted, in sign-off's frozen check | `eco-trial-5` |
 | core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | slice +3.8 ps and top +1.6 ps in sign-off; flat +2.0 ps in `func` and +5,372.8 ps in `shift` | `release-5` |
 | hold at FF | 0 ps | slice +6.2 ps and top +7.1 ps in sign-off; flat +1.5 ps in `func` and `shift` (slice 2's overflow report into the commit sequencer) | `release-5` |
 | clock slew at TT, port-register skew | 60 ps, 55.6 ps | slice 38.3 ps and 20.2 ps; top 43.5 ps and 42.4 ps | `release-5` |
@@ -79,10 +97,13 @@ platform, Verilator, Icarus Verilog, OpenSTA and KLayout. `make model` also need
 | `make slice-views`, `make publish-views` | write the slice's abstract and timing models, and copy them to `views/` |
 | `make model` | the Murphi models of the block messages and of the slice pipeline |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make signoff` | every level to GDS, the whole sign-off runs, then the project's flat timing, scan shift, layout and reset checks on the final databases |
+| `make signoff` | release 1.1: every level to GDS, the whole sign-off runs, then the project's flat timing, scan shift, layout and reset checks on the final databases |
+| `make eco-top`, `make eco-signoff` | the counter ECO of release 1.2: its patched copy (`make eco-copy`), synthesis, the ECO stage on release 1.1's routed top, then its sign-off and `make eco-checks` (flat timing, scan shift, scan inputs, layout, reset and the counter wrap check on the ECO top) |
+| `make release` | `make signoff`, then `make eco-signoff`: release 1.1 and the ECO of release 1.2 from one checkout |
 | `make check-flat-timing FLAT_MODE=func FLAT_CORNER=SS` | flat timing of both levels in one mode and corner |
-| `make handoff` | the hand-off views of both levels, the slice's pin order and budgets, and the flat timing and IR reports, with a manifest, from the last sign-off run |
+| `make handoff` | the hand-off views of both levels, the slice's pin order and budgets, and the flat timing and IR reports, with a manifest, from the last sign-off run, for release 1.1 in `build/handoff` and for the ECO top in `build/handoff_counters` |
 | `make check-scan-shift`, `make check-scan-inputs`, `make check-layout`, `make check-reset-x` | the project's scan shift, scan input structure, layout figures and four-state reset checks (`CHECKS_STAGE` names the database) |
+| `make check-counter-wrap` | a start value just below 2^32 loaded into a counter through the scan chains of a routed top, then read over AXI4-Lite after it wraps (`COUNTER_WRAP_TOP_DB`, `COUNTER_WRAP_COUNTERS`) |
 
 ## Contents
 
@@ -90,6 +111,7 @@ platform, Verilator, Icarus Verilog, OpenSTA and KLayout. `make model` also need
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lsq_pkg.sv` holds the sizes |
 | `tb/` | the self-checking top-level testbench and its reference model |
+| `eco/` | the counter ECO of release 1.2: RTL and bench patches, the cone extraction and the ECO stage |
 | `model/` | Murphi models (`make model`) |
 | `models/` | simulation models of macros and cells that the kit lacks or models wrongly |
 | `constraints/` | SDC by level and mode, and the slice's port budgets |
