@@ -1564,6 +1564,14 @@ timing, scan shift, scan input, layout and reset checks pass on the same
 databases. The placed cell count stays above the requirement's estimate, for
 the reasons given under sizes, and stands in the pending list.
 
+Release 1.2 is release 1.1 with the counter ECO. It is not declared yet. Its
+ECO stage, run on release 1.1's routed top as ``make`` builds it
+(``eco-trial-5``), gives SIGNOFF PASS for ``signoff/lsq_top_counters.toml``,
+with 859 cells added, 319 removed and 2 moved, setup +5.0 ps at SS and hold
++8.0 ps at FF, and the project's checks pass on that database. The release run
+from a clean checkout and an empty build folder (``make release``, then ``make
+handoff``) is still to be made, and release 1.2 is declared from it.
+
 Release 1.0 was the design of commit 57903f6, from the release run
 ``release-3``. It was not signed off: the top was left with a short and a
 spacing fault to VSS on M3 at the spine's strap via stacks, which the ECO
