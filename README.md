@@ -43,8 +43,10 @@ signoff/lsq_top_counters.toml` gives SIGNOFF PASS with 31 checks (its `--release
 (flat timing in both modes, scan shift through all 40 chains, the scan inputs, the layout figures, the
 four-state reset check on the patched RTL, and the counter wrap check, which loads each counter just
 below 2^32 through the scan chains and reads it after the wrap). The release run of release 1.2, from
-a clean checkout and an empty build folder through `make release`, has not been made, and neither has
-`make handoff` of the ECO top, so release 1.2 is not declared. CI passes on a clean checkout with the
+a clean checkout and an empty build folder through `make release`, has not been made, so release 1.2 is not declared. The ECO top's hand-off views (42 files, GDS
+with the slices, LEF, Liberty at SS, FF and TT, netlists, SPEF, SDC, pin order, budgets and reports)
+were built from `eco-trial-5` by `scripts/handoff.sh` into `build/handoff_counters`, as `make
+handoff` builds them beside release 1.1's. CI passes on a clean checkout with the
 ECO's function and constraint checks (`ci-13`, on commit 2090b95).
 
 `runs/signoff.csv` holds the figures that sign-off recorded on the databases of `release-5` for
