@@ -1566,7 +1566,8 @@ the reasons given under sizes, and stands in the pending list.
 
 Release 1.2 is release 1.1 with the counter ECO. It is not declared yet. Its
 ECO stage, run on release 1.1's routed top as ``make`` builds it
-(``eco-trial-5``), gives SIGNOFF PASS for ``signoff/lsq_top_counters.toml``,
+(``eco-trial-5``), gives SIGNOFF PASS for ``signoff/lsq_top_counters.toml``, also under
+``--release``,
 with 859 cells added, 319 removed and 2 moved, setup +5.0 ps at SS and hold
 +8.0 ps at FF, and the project's checks pass on that database. The release run
 from a clean checkout and an empty build folder (``make release``, then ``make

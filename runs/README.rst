@@ -600,3 +600,13 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - not counted
      - not measured
+   * - ``eco-trial-5``
+     - ``lsq_top``, counter ECO
+     - ECO database, GDS and hand-off views; SIGNOFF PASS (31 checks, 32 under ``--release``); flat timing and the project's checks
+     - +5.0 in sign-off; +3.8 flat in ``func``
+     - 0.0
+     - +8.0 in sign-off; +1.1 flat in ``func`` and ``shift``
+     - none
+     - 0
+     - 859 added, 319 removed, 10 resized, 2 moved (39,866 placed)
+     - 389.4 x 243.8 um

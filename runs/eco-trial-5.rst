@@ -81,7 +81,8 @@ slice's whole run of the same day on ``release-5``'s slice. Its frozen figures:
     ir_drop_pct 1.20, clock_slew_ps 53.4, bench_counted_throughput 2.733
     SIGNOFF PASS lsq_top_counters: 31 passed; not applicable: antenna, faults, record
 
-Its figures are recorded in ``runs/signoff.csv``. ``make eco-checks`` passed: flat timing in both
+Its figures are recorded in ``runs/signoff.csv``, and the run with ``--release``, in a folder of its
+own, gave SIGNOFF PASS with 32 checks, the record check among them. ``make eco-checks`` passed: flat timing in both
 modes, scan shift through all 40 chains, the scan inputs, the layout figures (0 cells on the
 keep-out, SLVT 0.6% of the spine's cells), the reset check on the patched RTL, and the counter wrap
 check, which read ``OPERATIONS`` 0x4, ``CYCLES`` 0x38 and ``FLUSHES`` 0x2 after loading each at

@@ -39,7 +39,7 @@ Counter ECO). The frozen RTL, bench and scripts stay as they are, so `make signo
 release 1.1, and the RTL and bench changes are the patches in `eco/`. It is **not yet declared**:
 Its ECO stage and sign-off have run on release 1.1's
 routed top as `make` builds it (`eco-trial-5`, on the databases of `release-5`): `signoff run
-signoff/lsq_top_counters.toml` gives SIGNOFF PASS with 31 checks (its `--release` run is still to end), and the project's checks pass on the ECO top
+signoff/lsq_top_counters.toml` gives SIGNOFF PASS with 31 checks, and with 32 under `--release`, and the project's checks pass on the ECO top
 (flat timing in both modes, scan shift through all 40 chains, the scan inputs, the layout figures, the
 four-state reset check on the patched RTL, and the counter wrap check, which loads each counter just
 below 2^32 through the scan chains and reads it after the wrap). The release run of release 1.2, from
