@@ -279,9 +279,9 @@ model:
 bench:
 	signoff run signoff/lsq_top.toml --only design,bench
 
-# Sign-off of release 1.1's levels, then the project's own checks on their final databases. Every step
-# runs, and the target fails when any of them fails.
-signoff-base: slice top
+# Sign-off of both levels, then the project's own checks on the final databases. Every step runs, and
+# the target fails when any of them fails.
+signoff: slice top
 	status=0; \
 	signoff run signoff/lsq_slice.toml || status=1; \
 	signoff run signoff/lsq_top.toml || status=1; \
@@ -405,11 +405,10 @@ eco-signoff: eco-frozen
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
-# Release 1.1's sign-off, then the counter ECO and its own. They run one after the other, because the
-# ECO's detailed route beside the top's sign-off ran out of memory.
-.PHONY: signoff-base
-signoff:
+# release 1.2: release 1.1's sign-off, then the ECO and its own
+.PHONY: release
+release:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

@@ -1570,7 +1570,7 @@ ECO stage, run on release 1.1's routed top as ``make`` builds it
 ``--release``,
 with 859 cells added, 319 removed and 2 moved, setup +5.0 ps at SS and hold
 +8.0 ps at FF, and the project's checks pass on that database. The release run
-from a clean checkout and an empty build folder (``make signoff``, then ``make
+from a clean checkout and an empty build folder (``make release``, then ``make
 handoff``) is still to be made, and release 1.2 is declared from it.
 
 Release 1.0 was the design of commit 57903f6, from the release run

@@ -35,7 +35,7 @@ clears.
 
 **Release 1.2** adds the read-only counters `OPERATIONS` (0x028) and `CYCLES` (0x02C) to release 1.1
 as an ECO on the top's routed database (`make eco-top`, described in the specification's section
-Counter ECO). The frozen RTL, bench and scripts stay as they are, so `make signoff-base` alone still builds
+Counter ECO). The frozen RTL, bench and scripts stay as they are, so `make signoff` alone still builds
 release 1.1, and the RTL and bench changes are the patches in `eco/`. It is **not yet declared**:
 Its ECO stage and sign-off have run on release 1.1's
 routed top as `make` builds it (`eco-trial-5`, on the databases of `release-5`): `signoff run
@@ -43,7 +43,7 @@ signoff/lsq_top_counters.toml` gives SIGNOFF PASS with 31 checks, and with 32 un
 (flat timing in both modes, scan shift through all 40 chains, the scan inputs, the layout figures, the
 four-state reset check on the patched RTL, and the counter wrap check, which loads each counter just
 below 2^32 through the scan chains and reads it after the wrap). The release run of release 1.2, from
-a clean checkout and an empty build folder through `make signoff`, has not been made, so release 1.2 is not declared. The ECO top's hand-off views (42 files, GDS
+a clean checkout and an empty build folder through `make release`, has not been made, so release 1.2 is not declared. The ECO top's hand-off views (42 files, GDS
 with the slices, LEF, Liberty at SS, FF and TT, netlists, SPEF, SDC, pin order, budgets and reports)
 were built from `eco-trial-5` by `scripts/handoff.sh` into `build/handoff_counters`, as `make
 handoff` builds them beside release 1.1's. CI passes on a clean checkout with the
@@ -99,8 +99,9 @@ platform, Verilator, Icarus Verilog, OpenSTA and KLayout. `make model` also need
 | `make slice-views`, `make publish-views` | write the slice's abstract and timing models, and copy them to `views/` |
 | `make model` | the Murphi models of the block messages and of the slice pipeline |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make signoff` | every level to GDS, the counter ECO included, with the whole sign-off of each and the project's checks: `make signoff-base` (release 1.1's slice and top, then flat timing, scan shift, layout and reset checks on their final databases), then `make eco-signoff` |
+| `make signoff` | release 1.1: every level to GDS, the whole sign-off runs, then the project's flat timing, scan shift, layout and reset checks on the final databases |
 | `make eco-top`, `make eco-signoff` | the counter ECO of release 1.2: its patched copy (`make eco-copy`), synthesis, the ECO stage on release 1.1's routed top, then its sign-off and `make eco-checks` (flat timing, scan shift, scan inputs, layout, reset and the counter wrap check on the ECO top) |
+| `make release` | `make signoff`, then `make eco-signoff`: release 1.1 and the ECO of release 1.2 from one checkout |
 | `make check-flat-timing FLAT_MODE=func FLAT_CORNER=SS` | flat timing of both levels in one mode and corner |
 | `make handoff` | the hand-off views of both levels, the slice's pin order and budgets, and the flat timing and IR reports, with a manifest, from the last sign-off run, for release 1.1 in `build/handoff` and for the ECO top in `build/handoff_counters` |
 | `make check-scan-shift`, `make check-scan-inputs`, `make check-layout`, `make check-reset-x` | the project's scan shift, scan input structure, layout figures and four-state reset checks (`CHECKS_STAGE` names the database) |
