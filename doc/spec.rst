@@ -1569,9 +1569,11 @@ ECO stage, run on release 1.1's routed top as ``make`` builds it
 (``eco-trial-5``), gives SIGNOFF PASS for ``signoff/lsq_top_counters.toml``, also under
 ``--release``,
 with 859 cells added, 319 removed and 2 moved, setup +5.0 ps at SS and hold
-+8.0 ps at FF, and the project's checks pass on that database. The release run
++8.0 ps at FF, and the project's checks pass on that database. Its release run
 from a clean checkout and an empty build folder (``make release``, then ``make
-handoff``) is still to be made, and release 1.2 is declared from it.
+handoff``), ``release-6``, rebuilt release 1.1's levels exactly and passed the
+slice's sign-off, but was stopped before the ECO stage, so release 1.2 is
+declared from a later run.
 
 Release 1.0 was the design of commit 57903f6, from the release run
 ``release-3``. It was not signed off: the top was left with a short and a

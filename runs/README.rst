@@ -610,3 +610,13 @@ table give the tool's lines, the diagnosis and what followed.
      - 0
      - 859 added, 319 removed, 10 resized, 2 moved (39,866 placed)
      - 389.4 x 243.8 um
+   * - ``release-6``
+     - both levels, release 1.2's run
+     - final databases of both levels; SIGNOFF PASS for the slice; stopped in the top's sign-off before the counter ECO
+     - +3.8 slice, +2.0 top after its ECO stage
+     - 0.0
+     - +6.2 slice, +7.7 top after its ECO stage
+     - none
+     - 2, then 0 after the top's ECO stage
+     - as ``release-5``
+     - 389.4 x 243.8 um

@@ -42,8 +42,11 @@ routed top as `make` builds it (`eco-trial-5`, on the databases of `release-5`):
 signoff/lsq_top_counters.toml` gives SIGNOFF PASS with 31 checks, and with 32 under `--release`, and the project's checks pass on the ECO top
 (flat timing in both modes, scan shift through all 40 chains, the scan inputs, the layout figures, the
 four-state reset check on the patched RTL, and the counter wrap check, which loads each counter just
-below 2^32 through the scan chains and reads it after the wrap). The release run of release 1.2, from
-a clean checkout and an empty build folder through `make release`, has not been made, so release 1.2 is not declared. The ECO top's hand-off views (42 files, GDS
+below 2^32 through the scan chains and reads it after the wrap). Its release run `release-6` (commit 868a597,
+`make -j2 release` from a clean checkout and an empty build folder) repeated release 1.1's slice and top
+exactly, and the slice gave SIGNOFF PASS with 30 checks. This machine routes about 2.3 times slower than
+the one of `release-5`, so the whole run would take about 10 hours, and it was stopped in the top's
+sign-off, before the ECO stage. Release 1.2 is therefore not declared. The ECO top's hand-off views (42 files, GDS
 with the slices, LEF, Liberty at SS, FF and TT, netlists, SPEF, SDC, pin order, budgets and reports)
 were built from `eco-trial-5` by `scripts/handoff.sh` into `build/handoff_counters`, as `make
 handoff` builds them beside release 1.1's. CI passes on a clean checkout with the
