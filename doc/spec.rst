@@ -1564,16 +1564,17 @@ timing, scan shift, scan input, layout and reset checks pass on the same
 databases. The placed cell count stays above the requirement's estimate, for
 the reasons given under sizes, and stands in the pending list.
 
-Release 1.2 is release 1.1 with the counter ECO. It is not declared yet. Its
-ECO stage, run on release 1.1's routed top as ``make`` builds it
-(``eco-trial-5``), gives SIGNOFF PASS for ``signoff/lsq_top_counters.toml``, also under
-``--release``,
-with 859 cells added, 319 removed and 2 moved, setup +5.0 ps at SS and hold
-+8.0 ps at FF, and the project's checks pass on that database. Its release run
-from a clean checkout and an empty build folder (``make release``, then ``make
-handoff``), ``release-6``, rebuilt release 1.1's levels exactly and passed the
-slice's sign-off, but was stopped before the ECO stage, so release 1.2 is
-declared from a later run.
+Release 1.2 is release 1.1 with the counter ECO, the design of commit bd40c92,
+built by ``make release`` from a clean checkout and an empty build folder in
+the release run ``release-6``. It is signed off: the slice and the ECO top
+(``signoff/lsq_top_counters.toml``) give SIGNOFF PASS, also under
+``--release``, with 859 cells added, 319 removed, 10 resized and 2 moved,
+setup +5.0 ps at SS and hold +8.0 ps at FF, and the project's checks pass on
+the ECO top. The release run did not end within the six hours that the
+release asks for: on its machine the build of release 1.1's top took 4 h 50
+min and the ECO stage after it 1 h 44 min, and the run was ended in the same
+build folder across two working sessions. Its figures equal those of
+``release-5`` and ``eco-trial-5``.
 
 Release 1.0 was the design of commit 57903f6, from the release run
 ``release-3``. It was not signed off: the top was left with a short and a

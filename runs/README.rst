@@ -611,12 +611,12 @@ table give the tool's lines, the diagnosis and what followed.
      - 859 added, 319 removed, 10 resized, 2 moved (39,866 placed)
      - 389.4 x 243.8 um
    * - ``release-6``
-     - both levels, release 1.2's run
-     - final databases of both levels; SIGNOFF PASS for the slice; stopped in the top's sign-off before the counter ECO
-     - +3.8 slice, +2.0 top after its ECO stage
+     - both levels and the counter ECO, release 1.2's run
+     - final databases of both levels and of the ECO top, hand-off views; SIGNOFF PASS for the slice (29 checks, 30 under ``--release``), the ECO top (31, 32 under ``--release``) and release 1.1's top (31 under ``--release``); every project check; over six hours, ended across two sessions
+     - +3.8 slice, +2.0 top after its ECO stage, +5.0 ECO top in sign-off; flat +2.0 (release 1.1) and +3.8 (ECO top) in ``func``
      - 0.0
-     - +6.2 slice, +7.7 top after its ECO stage
+     - +6.2 slice, +7.7 top after its ECO stage, +8.0 ECO top in sign-off; flat +1.5 and +1.1
      - none
-     - 2, then 0 after the top's ECO stage
-     - as ``release-5``
+     - 2, then 0 after the top's ECO stage; 0 on the ECO top
+     - as ``release-5``; ECO 859 added, 319 removed, 10 resized, 2 moved
      - 389.4 x 243.8 um

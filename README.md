@@ -12,10 +12,11 @@ spine, which is the top level's own logic (`lsq_top`).
 
 ![The routed top level: four slices in mirrored pairs, the spine between them, the monitor keep-out one third up the spine](runs/top_route.png)
 
-The picture is the floorplan of the routed top level of the release run `release-5` (see `runs/`):
-slice outlines, the memories inside them, the spine's M7 strap pairs and the monitor keep-out over the
-placed cells, drawn from its databases and GDS by `scripts/layout_geometry.py` and
-`scripts/layout_picture.py`.
+The picture is the floorplan of the routed top level of release 1.2, the counter ECO's top from the
+release run `release-6` (see `runs/`): slice outlines, the memories inside them, the spine's M7 strap
+pairs and the monitor keep-out over the placed cells, drawn from its databases and GDS by
+`scripts/layout_geometry.py` and `scripts/layout_picture.py`; `runs/slice_route.png` is the slice of
+the same run.
 
 ## Status
 
@@ -33,35 +34,42 @@ the hand-off views from them. Release 1.0 (commit 57903f6, run `release-3`) left
 on a short and a spacing fault to VSS at the spine's strap via stacks, which release 1.1's ECO stage
 clears.
 
-**Release 1.2** adds the read-only counters `OPERATIONS` (0x028) and `CYCLES` (0x02C) to release 1.1
-as an ECO on the top's routed database (`make eco-top`, described in the specification's section
+**Release 1.2** is release 1.1 with the read-only counters `OPERATIONS` (0x028) and `CYCLES` (0x02C),
+added as an ECO on the top's routed database (`make eco-top`, described in the specification's section
 Counter ECO). The frozen RTL, bench and scripts stay as they are, so `make signoff` alone still builds
-release 1.1, and the RTL and bench changes are the patches in `eco/`. It is **not yet declared**:
-Its ECO stage and sign-off have run on release 1.1's
-routed top as `make` builds it (`eco-trial-5`, on the databases of `release-5`): `signoff run
-signoff/lsq_top_counters.toml` gives SIGNOFF PASS with 31 checks, and with 32 under `--release`, and the project's checks pass on the ECO top
-(flat timing in both modes, scan shift through all 40 chains, the scan inputs, the layout figures, the
-four-state reset check on the patched RTL, and the counter wrap check, which loads each counter just
-below 2^32 through the scan chains and reads it after the wrap). Its release run `release-6` (commit 868a597,
-`make -j2 release` from a clean checkout and an empty build folder) repeated release 1.1's slice and top
-exactly, and the slice gave SIGNOFF PASS with 30 checks. This machine routes about 2.3 times slower than
-the one of `release-5`, so the whole run would take about 10 hours, and it was stopped in the top's
-sign-off, before the ECO stage. Release 1.2 is therefore not declared. The ECO top's hand-off views (42 files, GDS
-with the slices, LEF, Liberty at SS, FF and TT, netlists, SPEF, SDC, pin order, budgets and reports)
-were built from `eco-trial-5` by `scripts/handoff.sh` into `build/handoff_counters`, as `make
-handoff` builds them beside release 1.1's. CI passes on a clean checkout with the
-ECO's function and constraint checks (`ci-13`, on commit 2090b95).
+release 1.1, and the RTL and bench changes are the patches in `eco/`. It is the design of commit
+bd40c92, built by `make release` and its targets from a clean checkout and an empty build folder in the release run
+`release-6`, and it is **signed off**:
 
-`runs/signoff.csv` holds the figures that sign-off recorded on the databases of `release-5` for
-`lsq_slice` and `lsq_top`, and those of `eco-trial-5` for `lsq_top_counters`. Every figure rests on the memories' typical-only views, so
-timing, power and IR figures are estimates.
+- `lsq_slice`: SIGNOFF PASS with 29 checks, and with 30 under `--release`;
+- `lsq_top_counters` (the ECO top): SIGNOFF PASS with 31 checks, and with 32 under `--release`, with
+  859 cells added, 319 removed, 10 resized and 2 moved in its frozen check;
+- `lsq_top` (release 1.1's top, built again in the same run): SIGNOFF PASS with 31 checks under `--release`.
+
+The project's checks pass on the ECO top: flat timing in both modes, scan shift through all 40
+chains, the scan inputs, the layout figures, the four-state reset check on the patched RTL, and the
+counter wrap check, which loads each counter just below 2^32 through the scan chains and reads it
+after the wrap. `make handoff` built the ECO top's views beside release 1.1's, 42 files each.
+
+The release run did not meet its six-hour bound. This machine routes about 2.3 times slower than the
+one of `release-5`, so building release 1.1's top alone took 4 h 50 min and the ECO stage after it
+1 h 44 min, and the run was ended across two working sessions (5 h 55 min, stopped by the first
+session's end, then 4 h 59 min in the same build folder). Every figure of the run equals those of
+`release-5` and `eco-trial-5`. CI passes on a clean checkout with the ECO's function and constraint
+checks (`ci-13`, on commit 2090b95).
+
+`runs/signoff.csv` holds the figures that sign-off recorded on the databases of `release-6` for
+`lsq_slice` and `lsq_top_counters`, and those of `release-5` for `lsq_top`, the same design, which `release-6`'s record check
+matched. Every figure rests on the memories' typical-only views, so timing, power and IR figures are
+estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| release 1.2 core clock, SS, OCV 5% | 1.111 ns | ECO top +5.0 ps in sign-off (release 1.1 +1.6); flat +3.8 ps in `func` (release 1.1 +2.0) and +5,227.1 ps in `shift` | `eco-trial-5` |
-| release 1.2 hold at FF | 0 ps | ECO top +8.0 ps in sign-off (release 1.1 +7.1); flat +1.1 ps in `func` and `shift` (release 1.1 +1.5) | `eco-trial-5` |
-| release 1.2 rate from `OPERATIONS` and `CYCLES` over AXI4-Lite | at least 2.4 a cycle | 2.733 (bench's own count 2.734) | ECO bench `test=workload` |
-| release 1.2 cells added | at most 2,000 | 859 added (774 from the patched cones, 72 of them flops, and 85 repair buffers), 319 removed, 10 resized, 2 moved, 1,591 nets rerouted, in sign-off's frozen check | `eco-trial-5` |
+| release 1.2 core clock, SS, OCV 5% | 1.111 ns | ECO top +5.0 ps in sign-off (release 1.1 +1.6); flat +3.8 ps in `func` (release 1.1 +2.0) and +5,227.1 ps in `shift` | `release-6` |
+| release 1.2 hold at FF | 0 ps | ECO top +8.0 ps in sign-off (release 1.1 +7.1); flat +1.1 ps in `func` and `shift` (release 1.1 +1.5) | `release-6` |
+| release 1.2 rate from `OPERATIONS` and `CYCLES` over AXI4-Lite | at least 2.4 a cycle | 2.733 (bench's own count 2.734) | ECO bench `test=workload`, `release-6` |
+| release run, from an empty build folder | within six hours | not met: 4 h 50 min to release 1.1's top and 1 h 44 min for the ECO stage on this machine, ended across two sessions | `release-6` |
+| release 1.2 cells added | at most 2,000 | 859 added (774 from the patched cones, 72 of them flops, and 85 repair buffers), 319 removed, 10 resized, 2 moved, 1,591 nets rerouted, in sign-off's frozen check | `release-6` |
 | core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | slice +3.8 ps and top +1.6 ps in sign-off; flat +2.0 ps in `func` and +5,372.8 ps in `shift` | `release-5` |
 | hold at FF | 0 ps | slice +6.2 ps and top +7.1 ps in sign-off; flat +1.5 ps in `func` and `shift` (slice 2's overflow report into the commit sequencer) | `release-5` |
 | clock slew at TT, port-register skew | 60 ps, 55.6 ps | slice 38.3 ps and 20.2 ps; top 43.5 ps and 42.4 ps | `release-5` |
@@ -87,7 +95,9 @@ credit loops need, and the hold buffers that the clock trees call for) and the p
 level, and no function was added or removed to move it.
 
 Open, in `signoff/pending` with its figure and cause: the placed cell count against the
-requirement's estimate. `runs/release-5.rst` says what was run and what was not.
+requirement's estimate. Open without a pending row, since no sign-off check measures it: the release
+run's six hours on this machine. `runs/release-6.rst` and `runs/release-5.rst` say what was run and
+what was not.
 
 ## Using the repository
 
