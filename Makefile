@@ -290,6 +290,7 @@ signoff: slice top
 	done; done; \
 	$(MAKE) --no-print-directory check-scan-shift check-scan-inputs check-layout CHECKS_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory check-reset-x || status=1; \
+	$(MAKE) --no-print-directory check-counter-wrap || status=1; \
 	exit $$status
 
 # hand-off
@@ -303,112 +304,8 @@ HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_WORK ?= $(FLOW_WORK)/handoff
 HANDOFF_CORES ?= 2
 
-# The counter ECO's top is handed off beside release 1.1, with the same slice.
-HANDOFF_COUNTERS ?= build/handoff_counters
-
 .PHONY: handoff
 handoff:
 	FLOW_HOME=$(FLOW_HOME) HANDOFF=$(HANDOFF) HANDOFF_SLICE=$(HANDOFF_SLICE) HANDOFF_TOP=$(HANDOFF_TOP) \
 		HANDOFF_CHECKS=$(HANDOFF_CHECKS) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
 		HANDOFF_CORES=$(HANDOFF_CORES) scripts/handoff.sh
-	FLOW_HOME=$(FLOW_HOME) HANDOFF=$(HANDOFF_COUNTERS) HANDOFF_SLICE=$(HANDOFF_SLICE) HANDOFF_TOP=$(ECO_WORK) \
-		HANDOFF_TOP_CONFIG=lsq_top_counters HANDOFF_CHECKS=$(ECO_CHECKS) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
-		HANDOFF_WORK=$(HANDOFF_WORK)_counters HANDOFF_CORES=$(HANDOFF_CORES) scripts/handoff.sh
-
-# counter ECO of release 1.2
-# The frozen RTL and bench stay as they are. The ECO's patches are applied to a copy under build/eco,
-# made afresh each time, and the ECO's synthesis, layout stage and sign-off read that copy.
-ECO_COPY = build/eco
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
-
-.PHONY: eco-copy
-eco-copy:
-	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb
-	mkdir -p $(ECO_COPY)
-	cp -r rtl tb $(ECO_COPY)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_COPY) < $$patch || exit 1; done
-
-# The ECO's synthesis is the top's, on the patched RTL, in a work folder of its own. Its netlist is the
-# ECO's files.synth, and the cone of every changed register is taken from it.
-ECO_WORK = $(FLOW_WORK)/lsq_top_counters
-ECO_BASE = $(ECO_WORK)/results/asap7/lsq_top/base
-ECO_FINAL = $(ECO_WORK)/results/asap7/lsq_top/eco
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_COPY)/rtl/%,$(filter-out rtl/lsq_slice.sv,$(RTL_FILES)))
-ECO_TOP = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/lsq_top/config.mk WORK_HOME=$(ECO_WORK) \
-	RTL_FILES="$(ECO_RTL_FILES)" LSQ_SDC=constraints/lsq_top.func.sdc SLICE_VIEWS=$(COMMITTED_VIEWS) \
-	SLICE_GDS=$(SLICE_WORK)/final.gds LSQ_FLOW=1
-
-.PHONY: eco-synth eco-top eco-signoff
-eco-synth: $(ECO_BASE)/1_synth.odb
-eco-top: $(ECO_WORK)/final.odb
-
-$(STAMPS)/eco_synth: eco-copy FORCE
-	$(call stamp,$(ECO_RTL_FILES) constraints/lsq_top.func.sdc flow/lsq_top/config.mk flow/lsq_top/setup.tcl \
-		$(COMMITTED_VIEW_FILES),$(FLOW_HOME) $(ECO_RTL_FILES) $(DONT_USE) $(SYNTH_DONT_USE))
-
-$(ECO_BASE)/1_synth.odb: $(STAMPS)/eco_synth | build
-	$(ECO_TOP) clean_synth
-	$(ECO_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
-	cp $(ECO_BASE)/1_2_yosys.v $(ECO_WORK)/synth.v
-
-# The ECO stage starts from release 1.1's final top database, its extracted wires and its SDC.
-$(ECO_WORK)/cone.tcl: $(ECO_BASE)/1_synth.odb eco/cone.tcl eco/registers.tcl
-	DB=$(ECO_BASE)/1_synth.odb OUT=$@ openroad -threads 1 -no_init -exit eco/cone.tcl
-
-$(STAMPS)/eco_top: $(STAMPS)/top_eco $(ECO_WORK)/cone.tcl FORCE
-	$(call stamp,$(STAMPS)/top_eco $(ECO_WORK)/cone.tcl eco/counters.tcl flow/common/eco.tcl flow/common/wire_ends.tcl)
-
-$(ECO_FINAL)/6_final.odb: $(STAMPS)/eco_top | $(TOP_WORK)/final.odb
-	mkdir -p $(ECO_BASE)
-	for file in odb spef sdc; do cp $(TOP_WORK)/final.$$file $(ECO_BASE)/6_final.$$file; done
-	$(ECO_TOP) ECO_RESULTS=$(ECO_FINAL) ECO_CONE=$(ECO_WORK)/cone.tcl RUN_LOG_NAME_STEM=7_eco_counters \
-		run RUN_SCRIPT=eco/counters.tcl
-	test -s $(ECO_FINAL)/6_1_fill.odb
-	$(ECO_TOP) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(ECO_FINAL)/6_1_fill.sdc $(ECO_FINAL)/6_final.sdc
-
-$(ECO_WORK)/final.odb: $(ECO_FINAL)/6_final.odb
-	for file in odb gds v spef sdc; do cp $(ECO_FINAL)/6_final.$$file $(ECO_WORK)/final.$$file; done
-
-# sign-off of the ECO top, after the slice's whole run, then the project's checks on its database
-ECO_CHECKS = build/checks/counters
-
-.PHONY: eco-checks
-eco-checks:
-	mkdir -p $(ECO_CHECKS)
-	status=0; \
-	for mode in func shift; do for corner in SS FF; do \
-		MODE=$$mode CORNER=$$corner TOP_NETLIST=$(ECO_WORK)/final.v TOP_SPEF=$(ECO_WORK)/final.spef \
-			OUT=$(ECO_CHECKS)/flat_timing_$${mode}_$$corner.txt $(CHECKS_STA) scripts/flat_timing.tcl || status=1; \
-	done; done; \
-	SLICE_DB=$(SLICE_WORK)/final.odb TOP_DB=$(ECO_WORK)/final.odb SCAN_WORK=$(ECO_CHECKS)/scan_top \
-		scripts/scan_shift.sh top || status=1; \
-	$(MAKE) --no-print-directory check-scan-inputs check-layout CHECKS=$(ECO_CHECKS) \
-		CHECKS_SLICE_DB=$(SLICE_WORK)/final.odb CHECKS_TOP_DB=$(ECO_WORK)/final.odb || status=1; \
-	RESET_X_RTL=$(ECO_COPY)/rtl RESET_X_WORK=$(ECO_CHECKS)/reset_x scripts/reset_x.sh || status=1; \
-	$(MAKE) --no-print-directory check-counter-wrap COUNTER_WRAP_TOP_DB=$(ECO_WORK)/final.odb \
-		COUNTER_WRAP_COUNTERS="FLUSHES OPERATIONS CYCLES" || status=1; \
-	exit $$status
-
-# The frozen table names the cells that the ECO removed, moved or added. It is generated from the start
-# and final databases and committed, and a stage whose cells differ from it stops here.
-.PHONY: eco-frozen
-eco-frozen: $(ECO_WORK)/final.odb
-	openroad -python -no_init -exit eco/frozen_except.py $(TOP_WORK)/final.odb $(ECO_WORK)/final.odb \
-		$(ECO_WORK)/frozen.toml
-	cmp $(ECO_WORK)/frozen.toml signoff/lsq_top_counters.frozen.toml || \
-		{ echo "the ECO's cells differ from signoff/lsq_top_counters.frozen.toml"; exit 1; }
-
-eco-signoff: eco-frozen
-	status=0; \
-	signoff run signoff/lsq_top_counters.toml || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	exit $$status
-
-# release 1.2: release 1.1's sign-off, then the ECO and its own
-.PHONY: release
-release:
-	status=0; \
-	$(MAKE) --no-print-directory signoff || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	exit $$status

@@ -393,7 +393,9 @@ findings. Cases that held include a clear in mid-traffic with four operations
 accepted at every edge, back-to-back clears, a read at the edge of a clear,
 a core reset in mid-traffic with an operation accepted at its take-hold edge,
 an AXI reset alone, and reads at unequal distances at the two ends of a
-window.
+window. In release 2.0 the change is part of the RTL and its checks are
+part of the bench. The runs named below are the top's ordinary bench runs and
+sign-off checks.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +417,7 @@ window.
        1.19 s), asks longer ones to be read at least that often, and rules
        out a clear or core reset inside the window.
      - bench ``test=workload`` (differences modulo 2^32); the counter wrap
-       check on the ECO's netlist
+       check of ``make signoff`` on the top's final netlist
    * - CR-2
      - The interface said that ``OPERATIONS`` grows at the edge at which an
        operation is accepted, while its read rule and the RTL add it two
@@ -455,7 +457,7 @@ window.
        registers and a mutant such as a ``CYCLES`` increment of 0 would
        survive, and the specification did not describe the counters.
      - serious
-     - The ECO's bench patch checks both counters against the bench's own
-       counts, and the specification describes them.
-     - bench runs of ``signoff/lsq_top_counters.toml``; its coverage and
+     - The bench checks both counters against its own counts, and the
+       specification describes them.
+     - every bench run of ``signoff/lsq_top.toml``, its coverage and its
        mutants

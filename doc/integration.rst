@@ -381,11 +381,7 @@ Hand-off views
 ``make handoff`` builds the views below from the final databases of the last
 sign-off run, into ``build/handoff``, with a manifest that gives each file's
 source database, the commit and a checksum. It stops if an input is missing or
-differs from the one that the last sign-off run judged. The top of release
-1.2, after the counter ECO, is handed off the same way into
-``build/handoff_counters``, with the same slice, from the ECO's final database
-and the last sign-off run of ``signoff/lsq_top_counters.toml``. Its ports, pin
-order, outline, slices and abstract footprint are those of release 1.1.
+differs from the one that the last sign-off run judged.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +408,11 @@ order, outline, slices and abstract footprint are those of release 1.1.
    * - reports
      - flat timing across both levels (setup at SS, hold at FF, in ``func``
        and ``shift``) and the static IR drop of each level
+
+Release 1.2 is handed off from commit 584a9e4, where ``make handoff`` writes
+release 1.1's views into ``build/handoff`` and the top of the counter ECO, with
+the same slice, into ``build/handoff_counters``. That top's ports, pin order,
+outline, slices and abstract footprint are those of release 1.1.
 
 Estimates
 =========

@@ -695,12 +695,12 @@ The registers are 32 bits wide at byte addresses of the AXI4-Lite slave.
      - ``OPERATIONS``
      - RO
      - 0
-     - memory operations accepted on the four request ports (release 1.2)
+     - memory operations accepted on the four request ports
    * - 0x02C
      - ``CYCLES``
      - RO
      - 0
-     - ``clk`` cycles (release 1.2)
+     - ``clk`` cycles
 
 .. list-table:: Register fields
    :header-rows: 1
@@ -722,8 +722,7 @@ The registers are 32 bits wide at byte addresses of the AXI4-Lite slave.
      - Writing 1 clears the predictor in every slice.
    * - ``CMD``
      - 1
-     - Writing 1 clears the event and load counters, ``OPERATIONS`` and
-       ``CYCLES``.
+     - Writing 1 clears every counter, ``COMMITS`` to ``CYCLES``.
    * - ``STATUS``
      - 0
      - The core domain is out of reset.
@@ -735,34 +734,35 @@ The registers are 32 bits wide at byte addresses of the AXI4-Lite slave.
      - 18:16
      - The head slot.
 
-Unlisted bits read 0 and ignore writes. The counters wrap at 2^32. They and
-``STATUS`` live in the core domain, read 0 during a core reset, and are sampled
-at the ``axi_clk`` edge that accepts the read. ``LOAD_MISSES`` equals the reads
+Unlisted bits read 0 and ignore writes. The counters are ``COMMITS`` to
+``CYCLES``, and each wraps at 2^32. They and ``STATUS`` live in the core
+domain. They are reset to 0 by ``rst_n`` and read 0 while a core reset holds,
+an AXI reset alone leaves them counting, and they are sampled at the
+``axi_clk`` edge that accepts the read. ``LOAD_MISSES`` equals the reads
 accepted by L2 once the channel is idle. A load answered entirely from stores
 still looks up the bank and counts by the result. ``CTRL`` and ``CMD`` live in
 the AXI domain. The core sees a ``CTRL`` change from the next ``clk`` edge,
 and a load that reaches its slice's predictor within a few cycles of it may use
 either setting.
 
-``OPERATIONS`` and ``CYCLES`` were added by the counter ECO of release 1.2,
-and release 1.1 answers both addresses as unlisted ones. ``OPERATIONS`` grows
-at each ``clk`` edge e by the number of request ports that accepted an
-operation at edge e-2, from 0 to 4. Operations that the spine drops, because
-their slot is not in flight, count like any other. ``CYCLES`` grows by one at
+``OPERATIONS`` grows at each ``clk`` edge e by the number of request ports
+that accepted an operation at edge e-2, from 0 to 4. Operations that the spine
+drops, because their slot is not in flight, count like any other. ``CYCLES`` grows by one at
 every ``clk`` edge at which the core domain is out of reset.
 
 A ``CMD`` write acts exactly once in the core. When it is accepted at edge A,
 which is both an ``axi_clk`` and a ``clk`` edge, a counter clear acts at
-``clk`` edge A+1. After the clear the counters count the events driven on the
-event port from edge A+1 on and the flushes accepted from edge A on.
+``clk`` edge A+1. After the clear, ``COMMITS``, ``VIOLATIONS`` and
+``OVERFLOWS`` count the events driven on the event port from edge A+1 on, and
+``FLUSHES`` counts the flushes accepted from edge A on.
 ``LOAD_HITS`` and ``LOAD_MISSES`` count pulses from the slices that are not
 aligned with the ports, so a load in progress at the clear may fall on either
 side. After the clear, ``OPERATIONS`` counts the operations accepted from edge
-A on, and ``CYCLES`` counts the edges from A+2 on. A predictor clear takes effect in every slice at ``clk`` edge A+4, and a
-load that reads its predictor near that edge may see either state. During a
-core reset a ``CMD`` write is answered OKAY and has no effect, and so has one
-accepted at ``clk`` edge 1 or 2 after ``rst_n`` rises (release 1.2; in release
-1.1 a write at the last ``axi_clk`` edge of those two acted once at edge 3).
+A on, and ``CYCLES`` counts the edges from A+2 on. A predictor clear takes
+effect in every slice at ``clk`` edge A+4, and a load that reads its predictor
+near that edge may see either state. During a core reset a ``CMD`` write is
+answered OKAY and has no effect, and so has one accepted at ``clk`` edge 1 or
+2 after ``rst_n`` rises.
 
 In this paragraph every edge is a ``clk`` edge, as A is above, and a read is
 accepted at an ``axi_clk`` edge, which is also a ``clk`` edge. A read accepted

@@ -131,7 +131,8 @@ Spine
      - One per port, 4 entries written from the pins into the lowest free
        entry, with the age order of the entries kept. Operations of a slot
        not in flight are dropped on acceptance, and an entry leaves as soon
-       as its slot leaves flight.
+       as its slot leaves flight. A flag (``accepted``) registers the port's
+       handshake for ``OPERATIONS``.
    * - request crossbar
      - ``lsq_request_xbar``
      - Each cycle matches ports to slices by credit, round robin over the
@@ -160,8 +161,8 @@ Spine
        keeps the epoch and routes fill beats by id.
    * - counters
      - ``lsq_spine_counters``
-     - Event counters, the operation and cycle counters of release 1.2, and
-       the registered ``CTRL`` and ``CMD`` signals toward the slices.
+     - Event and load counters, the operation and cycle counters, and the
+       registered ``CTRL`` and ``CMD`` signals toward the slices.
    * - AXI4-Lite registers
      - ``lsq_axi_regs``
      - Control and command registers, and the read path of status and
@@ -240,23 +241,21 @@ with every event driven at ``clk`` edge A or earlier. Each slice pulses
 ``stat_hit`` with every response whose last bank lookup hit and ``stat_miss``
 with every miss it sends. ``STATUS[15:8]`` is the mask of slots in flight.
 
-``OPERATIONS`` and ``CYCLES`` were added by the counter ECO of release 1.2.
-Each ingress queue registers its port's handshake in a flag of its own beside
-the port buffer, and the counter block registers the four flags once more,
-counts them and adds the count, so an operation accepted at ``clk`` edge t
-reaches ``OPERATIONS`` at edge t+2. The flag sits at the port because
-``req2_valid`` into its ingress entry is the top's worst setup path (+1.6 ps
-in ``release-5``), the counter block lies some 200 um south by the AXI
-registers, and the flag adds only one gate input to ``req{p}_valid`` next to
-its port buffer. The flag has no reset, because ``req{p}_ready`` is low
-throughout a core reset and the counter block's own stage is reset.
-``CYCLES`` adds one at every edge. Both clear with the other counters and
-wrap at 2^32. ``command_seen``, the register that finds the first core cycle
-of a ``CMD`` pulse, leaves a core reset set since release 1.2, so that a
-command written in the last ``axi_clk`` cycles of the reset, which the core
-still sees as it leaves reset, has no effect. In release 1.1 such a write
-cleared the counters once at the first edge out of reset and left ``CYCLES``
-one lower (review row CR-3).
+``OPERATIONS`` counts the operations accepted on the request ports, and
+``CYCLES`` adds one at every ``clk`` edge out of reset. Each ingress queue
+registers its port's handshake in a flag (``accepted``) beside the port buffer,
+and the counter block registers the four flags once more, counts them and adds
+the count, so an operation accepted at ``clk`` edge t reaches ``OPERATIONS`` at
+edge t+2. The flag sits at the port because ``req2_valid`` into its ingress
+entry is the top's worst setup path (+1.6 ps in ``release-5``), the counter
+block lies some 200 um south by the AXI registers, and the flag adds only one
+gate input to ``req{p}_valid`` next to its port buffer. The flag has no reset,
+because ``req{p}_ready`` is low throughout a core reset and the counter block's
+own stage is reset. Both clear with the other counters and wrap at 2^32.
+``command_seen``, the register that finds the first core cycle of a ``CMD``
+pulse, leaves a core reset set, so that a command written in the last
+``axi_clk`` cycles of the reset, which the core still sees as it leaves reset,
+has no effect (row CR-3 of *Design review*).
 
 Slice
 =====
@@ -1089,10 +1088,11 @@ read multiplexer of about 1,400 cells. The placed count is given in
      - about 23,500
 
 The spine had about 23,500 cells of its own after its first synthesis against
-the plan's 14,000. The 16-to-1 request payload multiplexer costs about 9 cells a bit over
-484 bits (121 bits for each of four slices), and the response buffers, drain
-queues and ingress entries add about 5,500 flip-flops. Its placed count is
-given in `Placed sizes`_.
+the plan's 14,000. That synthesis came before ``OPERATIONS``, ``CYCLES`` and
+the ingress ``accepted`` flags were part of the RTL. The 16-to-1 request
+payload multiplexer costs about 9 cells a bit over 484 bits (121 bits for each
+of four slices), and the response buffers, drain queues and ingress entries add
+about 5,500 flip-flops. Its placed count is given in `Placed sizes`_.
 
 Placed sizes
 ------------
@@ -1330,9 +1330,8 @@ checks its outcome, not only that the run ends.
        interface's limit. The read returns the reset value of ``CTRL`` and the
        write is answered OKAY and takes effect.
 
-The counters of release 1.2 are checked in every run of the ECO's bench
-(``signoff/lsq_top_counters.toml``), which reads ``OPERATIONS`` and ``CYCLES``
-exactly against its own count of the transfers on the ports and of the
+``OPERATIONS`` and ``CYCLES`` are checked in every bench run, which reads them
+exactly against the bench's own count of the transfers on the ports and of the
 ``clk`` edges, with the edge arithmetic of the interface.
 
 .. list-table::
@@ -1368,12 +1367,13 @@ exactly against its own count of the transfers on the ports and of the
        counted_throughput`` is their quotient, checked against the bench's
        own count of the same window.
    * - wrap at 2^32
-     - the counter wrap check on the ECO's netlist
+     - the counter wrap check of ``make signoff``
      - No RTL run reaches 2^32 cycles and no port presets a counter, so the
        bench checks only that its differences are taken modulo 2^32. The
        project's counter wrap check loads a start value just below 2^32
-       into each counter through the scan chains of the final netlist, runs
-       the design, and reads the wrapped value over AXI4-Lite.
+       into ``FLUSHES``, ``OPERATIONS`` and ``CYCLES`` through the scan
+       chains of the final netlist, runs the design, and reads the wrapped
+       value over AXI4-Lite.
 
 A mutant that holds a high bit of either counter at 0 takes 2^k cycles or
 operations to show. The longest run, ``test=predictor``, reaches ``CYCLES``
@@ -1443,7 +1443,8 @@ RTL freeze
 The RTL was frozen at commit 2c52b51. Coverage is part of the checks run on
 every landing. A later change to the RTL needs a reason from a report, a
 review finding or a failing test, and a change to the architecture is reviewed
-as the plan was. Three changes have been made since the freeze.
+as the plan was. The changes made since the freeze are listed below, the
+first three by commit.
 
 .. list-table::
    :header-rows: 1
@@ -1483,78 +1484,55 @@ as the plan was. Three changes have been made since the freeze.
        outputs and 97 registers through the merged and transposed names
        (``slice-run-7``).
 
-Release 1.2 leaves the RTL of release 1.1 as it is. Its change is the patch
-``eco/rtl.patch``, which ``make`` applies to a copy under ``build/eco``.
+The fourth change adds the counters that release 1.2 carried as a patch on
+release 1.1's routed top (see `Releases`_). It is part of the RTL of release
+2.0 and touches three points.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 43 43
 
-   * - patch
+   * - module
      - change
      - reason
-   * - ``eco/rtl.patch``
+   * - ``lsq_spine_counters``, ``lsq_axi_regs``
      - ``OPERATIONS`` and ``CYCLES`` in ``lsq_spine_counters``, and their two
        addresses in the read multiplexer and the write decode of
        ``lsq_axi_regs``.
-     - The counter ECO of release 1.2.
-   * - ``eco/rtl.patch``
-     - Each ``lsq_ingress`` registers its port's handshake in ``accepted``,
+     - Release 1.2 asked for a rate of accepted operations that software
+       reads over AXI4-Lite.
+   * - ``lsq_ingress``
+     - Each ingress queue registers its port's handshake in ``accepted``,
        beside its port buffer.
      - ``req2_valid`` into its ingress entry is the top's worst setup path,
        so the count must not load the port's nets with a wire to the south
        of the spine (see `Counters and registers`_).
-   * - ``eco/rtl.patch``
-     - ``command_seen`` in ``lsq_spine_counters`` leaves reset set.
-     - Review row CR-3: a ``CMD`` write in the last ``axi_clk`` cycle of a
-       core reset acted once as the core left reset.
+   * - ``lsq_spine_counters``
+     - ``command_seen`` leaves reset set.
+     - A ``CMD`` write in the last ``axi_clk`` cycle of a core reset acted
+       once as the core left reset (row CR-3 of *Design review*).
 
-Counter ECO
-===========
+Releases
+========
 
-Release 1.2 adds ``OPERATIONS`` and ``CYCLES`` to release 1.1 as an ECO on the
-top's routed database, so that the slices, their views, every port, the pin
-order and release 1.1's own build stay as they are. ``make eco-top`` runs it
-unattended.
+``make signoff`` builds and signs off the current design from its RTL, and
+``make handoff`` builds the hand-off views from its databases. Release 2.0, a
+base-layer revision built whole in this way, is in progress and has not been
+built or signed off yet. Release 1.2 is the last signed-off release.
 
-1. ``make eco-copy`` applies ``eco/rtl.patch`` and ``eco/tb.patch`` to a copy
-   of the RTL and bench under ``build/eco``, and the top is synthesized from
-   that copy with the settings of release 1.1. The netlist is the ECO's
-   ``files.synth``.
-2. ``eco/cone.tcl`` takes from that netlist the fan-in cone of every register
-   that ``eco/registers.tcl`` names as changed (the read data and both
-   responses of the AXI slave, ``command_seen`` and the patch's own
-   registers), down to registers, ports and tie cells.
-3. ``eco/counters.tcl`` runs the top's shared ECO script on release 1.1's
-   final database, its extracted wires and SDC, and brings the cones in
-   within its first round. A register keeps its name, and one whose reset
-   value changed is renamed. A gate whose function and input nets equal those
-   of a cell in the database is that cell, and the netlist's buffers are left
-   to repair. Register outputs and ports map to the nets that the routed
-   logic reads, after the port buffers. The changed registers take the new
-   cones, and the cells that then drive nothing are removed, walking back
-   from their old inputs, so that the clock tree's load cells stay.
-4. Each new cell starts at the centre of the cells it connects to, which puts
-   the counters and the read multiplexer by the AXI registers in the south of
-   the spine and each port flag by its port buffer, and the new cells are
-   legalized with every other cell locked, off the monitor keep-out and off
-   the columns of the spine's strap via stacks. Each new flop is a scan flop
-   on a leaf of the free clock's tree beside a flop of its own module, six at
-   most on one leaf, with that flop's scan enable, and the flops of each
-   module are appended to the nearest core-domain chain (33 for the
-   counters, 36 for the port flags).
-5. The shared script repairs slew, hold to 8 ps and setup to 3 ps, legalizes
-   the new and resized cells alone, routes their nets again, and extracts.
-   Three rounds are taken, the later two on the extracted wires. A pin
-   without access points makes the router stop (DRT-1231), and the wires of
-   the nets of the cells within 2 um of it are then routed again.
-6. The final report and the GDS are made from the result, and
-   ``eco/frozen_except.py`` lists the start cells that were removed or moved
-   and the flops that were added, which ``signoff/lsq_top_counters.frozen.toml``
-   must match.
-
-Release
-=======
+Release 1.2 is release 1.1 with ``OPERATIONS`` and ``CYCLES`` added as an ECO
+on release 1.1's routed top, so that the slices, their views, every port and
+the pin order stayed as they were. It is the design of commit bd40c92, signed
+off in the release run ``release-6``, and commit 584a9e4 builds it with
+``make release``, which builds and signs off release 1.1, then builds the ECO
+on its top and signs that off (``signoff/lsq_top_counters.toml`` in that
+commit). The slice and the ECO top give SIGNOFF PASS, also under ``--release``,
+with 859 cells added, 319 removed, 10 resized and 2 moved, setup +5.0 ps at SS
+and hold +8.0 ps at FF, and the project's checks pass on the ECO top. The
+release run did not end within the six hours that the release asks for. On its
+machine the build of release 1.1's top took 4 h 50 min and the ECO stage after
+it 1 h 44 min, and the run was ended in the same build folder across two
+working sessions. Its figures equal those of ``release-5`` and ``eco-trial-5``.
 
 Release 1.1 is the design of commit 0590e1f, built by ``make signoff`` from a
 clean checkout and an empty build folder in the release run ``release-5`` and
@@ -1562,21 +1540,12 @@ handed off by ``make handoff`` from its databases. It is signed off. Both
 levels give SIGNOFF PASS, also under ``--release``, and the project's flat
 timing, scan shift, scan input, layout and reset checks pass on the same
 databases. The placed cell count stays above the requirement's estimate, for
-the reasons given under sizes, and stands in the pending list.
-
-Release 1.2 is release 1.1 with the counter ECO, the design of commit bd40c92,
-built by ``make release`` from a clean checkout and an empty build folder in
-the release run ``release-6``. It is signed off: the slice and the ECO top
-(``signoff/lsq_top_counters.toml``) give SIGNOFF PASS, also under
-``--release``, with 859 cells added, 319 removed, 10 resized and 2 moved,
-setup +5.0 ps at SS and hold +8.0 ps at FF, and the project's checks pass on
-the ECO top. The release run did not end within the six hours that the
-release asks for: on its machine the build of release 1.1's top took 4 h 50
-min and the ECO stage after it 1 h 44 min, and the run was ended in the same
-build folder across two working sessions. Its figures equal those of
-``release-5`` and ``eco-trial-5``.
+the reasons given under sizes, and stands in the pending list. Release 1.1 has
+neither ``OPERATIONS`` nor ``CYCLES`` and answers their addresses as unlisted
+ones. A ``CMD`` write accepted at the last ``axi_clk`` edge before its core
+leaves reset acts once, at ``clk`` edge 3 after ``rst_n`` rises.
 
 Release 1.0 was the design of commit 57903f6, from the release run
-``release-3``. It was not signed off: the top was left with a short and a
-spacing fault to VSS on M3 at the spine's strap via stacks, which the ECO
+``release-3``. It was not signed off, because the top was left with a short and
+a spacing fault to VSS on M3 at the spine's strap via stacks, which the ECO
 stage of release 1.1 clears.

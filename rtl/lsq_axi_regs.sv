@@ -34,7 +34,9 @@ module lsq_axi_regs (
   input  logic [31:0] overflows,
   input  logic [31:0] flushes,
   input  logic [31:0] load_hits,
-  input  logic [31:0] load_misses
+  input  logic [31:0] load_misses,
+  input  logic [31:0] operations,
+  input  logic [31:0] cycles
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4C53_5101;
@@ -51,6 +53,8 @@ module lsq_axi_regs (
   localparam logic [9:0] REG_FLUSHES = 10'h007;
   localparam logic [9:0] REG_LOAD_HITS = 10'h008;
   localparam logic [9:0] REG_LOAD_MISSES = 10'h009;
+  localparam logic [9:0] REG_OPERATIONS = 10'h00A;
+  localparam logic [9:0] REG_CYCLES = 10'h00B;
 
   logic        write_ready;
   logic        write_now;
@@ -68,7 +72,7 @@ module lsq_axi_regs (
 
   always_comb begin
     case (write_word)
-      REG_ID, REG_CTRL, REG_CMD, REG_STATUS, REG_COMMITS, REG_VIOLATIONS, REG_OVERFLOWS, REG_FLUSHES, REG_LOAD_HITS, REG_LOAD_MISSES: write_error = 1'b0;
+      REG_ID, REG_CTRL, REG_CMD, REG_STATUS, REG_COMMITS, REG_VIOLATIONS, REG_OVERFLOWS, REG_FLUSHES, REG_LOAD_HITS, REG_LOAD_MISSES, REG_OPERATIONS, REG_CYCLES: write_error = 1'b0;
       default: write_error = 1'b1;
     endcase
   end
@@ -112,6 +116,8 @@ module lsq_axi_regs (
       REG_FLUSHES: read_data = flushes;
       REG_LOAD_HITS: read_data = load_hits;
       REG_LOAD_MISSES: read_data = load_misses;
+      REG_OPERATIONS: read_data = operations;
+      REG_CYCLES: read_data = cycles;
       default: begin
         read_data = 32'd0;
         read_error = 1'b1;

@@ -16,6 +16,7 @@ module lsq_ingress
   input  logic [7:0]  req_mask,
   input  logic [7:0]  req_token,
   input  logic [9:0]  req_hash,
+  output logic        accepted,
 
   // slot state of the next cycle
   input  logic [SLOTS-1:0] slot_active_next,
@@ -89,6 +90,12 @@ module lsq_ingress
       req_ready <= !(&valid_next);
       write_select <= free_next;
     end
+  end
+
+  // accepted operation, for the OPERATIONS counter
+  // Registered here, beside the port, so that req_valid gains only one gate input next to its port buffer.
+  always_ff @(posedge clk) begin
+    accepted <= req_valid && req_ready;
   end
 
   // age order: every later write is younger than an entry

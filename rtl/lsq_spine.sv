@@ -185,6 +185,9 @@ module lsq_spine
   logic [31:0] flushes;
   logic [31:0] load_hits;
   logic [31:0] load_misses;
+  logic [PORTS-1:0] accepted;
+  logic [31:0] operations;
+  logic [31:0] cycles;
 
   // reset synchronizers
   lsq_sync u_core_reset (
@@ -226,6 +229,7 @@ module lsq_spine
       .req_mask         (req_mask[p]),
       .req_token        (req_token[p]),
       .req_hash         (req_hash[p]),
+      .accepted         (accepted[p]),
       .slot_active_next (active_next),
       .offer            (offer[p]),
       .oldest           (oldest[p]),
@@ -400,6 +404,7 @@ module lsq_spine
     .count_flush          (count_flush),
     .slice_stat_hit       (slice_stat_hit),
     .slice_stat_miss      (slice_stat_miss),
+    .port_accepted        (accepted),
     .control              (control),
     .command              (command),
     .slice_cfg_pred_en    (slice_cfg_pred_en),
@@ -410,7 +415,9 @@ module lsq_spine
     .overflows            (overflows),
     .flushes              (flushes),
     .load_hits            (load_hits),
-    .load_misses          (load_misses)
+    .load_misses          (load_misses),
+    .operations           (operations),
+    .cycles               (cycles)
   );
 
   // AXI4-Lite registers
@@ -444,7 +451,9 @@ module lsq_spine
     .overflows       (overflows),
     .flushes         (flushes),
     .load_hits       (load_hits),
-    .load_misses     (load_misses)
+    .load_misses     (load_misses),
+    .operations      (operations),
+    .cycles          (cycles)
   );
 
 endmodule

@@ -11,6 +11,7 @@ module lsq_spine_counters
   input  logic        count_flush,
   input  logic [SLICES-1:0] slice_stat_hit,
   input  logic [SLICES-1:0] slice_stat_miss,
+  input  logic [PORTS-1:0]  port_accepted,
 
   // control from the AXI domain
   input  logic [1:0]  control,
@@ -27,7 +28,9 @@ module lsq_spine_counters
   output logic [31:0] overflows,
   output logic [31:0] flushes,
   output logic [31:0] load_hits,
-  output logic [31:0] load_misses
+  output logic [31:0] load_misses,
+  output logic [31:0] operations,
+  output logic [31:0] cycles
 );
 
   logic        counted_commit;
@@ -40,8 +43,11 @@ module lsq_spine_counters
   logic [1:0]  command_pulse;
   logic [2:0]  hit_count;
   logic [2:0]  miss_count;
+  logic [PORTS-1:0] accepted_seen;
+  logic [2:0]  accepted_count;
 
   // an AXI command lasts two core cycles, so only its first is taken
+  // command_seen leaves reset set, so that a command still held as the core leaves reset has no effect
   assign command_pulse = command & ~command_seen;
 
   always_comb begin
@@ -53,6 +59,13 @@ module lsq_spine_counters
     end
   end
 
+  always_comb begin
+    accepted_count = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      accepted_count = accepted_count + 3'(accepted_seen[p]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counted_commit <= 1'b0;
@@ -61,13 +74,16 @@ module lsq_spine_counters
       counted_flush <= 1'b0;
       stat_hit <= '0;
       stat_miss <= '0;
-      command_seen <= '0;
+      command_seen <= '1;
       commits <= '0;
       violations <= '0;
       overflows <= '0;
       flushes <= '0;
       load_hits <= '0;
       load_misses <= '0;
+      accepted_seen <= '0;
+      operations <= '0;
+      cycles <= '0;
     end else begin
       counted_commit <= count_commit;
       counted_violation <= count_violation;
@@ -76,6 +92,7 @@ module lsq_spine_counters
       stat_hit <= slice_stat_hit;
       stat_miss <= slice_stat_miss;
       command_seen <= command;
+      accepted_seen <= port_accepted;
       if (command_pulse[1]) begin
         commits <= '0;
         violations <= '0;
@@ -83,6 +100,8 @@ module lsq_spine_counters
         flushes <= '0;
         load_hits <= '0;
         load_misses <= '0;
+        operations <= '0;
+        cycles <= '0;
       end else begin
         commits <= commits + 32'(counted_commit);
         violations <= violations + 32'(counted_violation);
@@ -90,6 +109,8 @@ module lsq_spine_counters
         flushes <= flushes + 32'(counted_flush);
         load_hits <= load_hits + 32'(hit_count);
         load_misses <= load_misses + 32'(miss_count);
+        operations <= operations + 32'(accepted_count);
+        cycles <= cycles + 32'd1;
       end
     end
   end

@@ -127,7 +127,7 @@ check-cases-slvt_share:
 
 # counter wrap at 2^32, from a start value loaded through the scan chains of the routed levels
 COUNTER_WRAP_TOP_DB ?= build/flow/lsq_top/final.odb
-COUNTER_WRAP_COUNTERS ?= FLUSHES
+COUNTER_WRAP_COUNTERS ?= FLUSHES OPERATIONS CYCLES
 
 .PHONY: check-counter-wrap check-cases-counter_wrap_broken_carry
 
@@ -135,7 +135,7 @@ check-counter-wrap:
 	mkdir -p $(CHECKS)
 	SLICE_DB=build/flow/lsq_slice/final.odb TOP_DB=$(COUNTER_WRAP_TOP_DB) scripts/counter_wrap.sh $(COUNTER_WRAP_COUNTERS)
 
-# release 1.1's top with the carry into bit 31 of FLUSHES cut must read 0x80000002 for 0x00000002
+# the top with the carry into bit 31 of FLUSHES cut must read 0x80000002 for 0x00000002
 check-cases-counter_wrap_broken_carry:
 	mkdir -p $(CHECKS)/counter_wrap
 	SLICE_DB=build/flow/lsq_slice/final.odb TOP_DB=build/flow/lsq_top/final.odb \

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# the landing checks: sign-off's function and constraint checks of both levels and of the counter ECO,
+# the landing checks: sign-off's function and constraint checks of both levels,
 # the slice flow through global placement, and the project's own floorplan, scan and reset checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -56,21 +56,9 @@ make slice-gp FLOW_WORK=$flow SLICE_CORES=4 > $log/slice_flow.log 2>&1 &
 slice_job=$!
 make top-floorplan FLOW_WORK=$flow TOP_CORES=2 > $log/top_flow.log 2>&1
 top_status=$?
-# the counter ECO's patched copy and its synthesis, for its function and early checks
-make eco-synth FLOW_WORK=$flow TOP_CORES=2 > $log/counters_flow.log 2>&1
-counters_status=$?
 wait $slice_job
 record slice_flow $?
 record top_flow $top_status
-record counters_flow $counters_status
-
-# The ECO's function checks start once the flows are done, on the threads that they leave.
-(
-  signoff run signoff/lsq_top_counters.toml --only lock,design,bench,coverage,mutants --out $log/counters_function \
-    -j 6 > $log/counters_function.log 2>&1
-  echo $? > $log/counters_function.status
-) &
-counters_function_job=$!
 
 signoff run signoff/lsq_slice.toml --early $flow/lsq_slice/results/asap7/lsq_slice/base/3_3_place_gp.odb \
   --out $log/slice_early -j 3 > $log/slice_early.log 2>&1 &
@@ -83,10 +71,6 @@ wait $slice_early_job
 verdict $? $log/slice_early.log
 record slice_early $?
 record top_early $top_early_status
-signoff run signoff/lsq_top_counters.toml --early $flow/lsq_top_counters/synth.v --out $log/counters_early -j 3 \
-  > $log/counters_early.log 2>&1
-verdict $? $log/counters_early.log
-record counters_early $?
 
 make check-ci FLOW_WORK=$flow > $log/floorplan_targets.log 2>&1
 record floorplan_targets $?
@@ -100,8 +84,8 @@ record reset_x $?
 make check-cases-reset_x_missing_reset > $log/reset_x_bad_input.log 2>&1
 record reset_x_bad_input $?
 
-wait $top_function_job $slice_function_job $counters_function_job
-for level in top slice counters; do
+wait $top_function_job $slice_function_job
+for level in top slice; do
   cat $log/${level}_function.log
   verdict "$(cat $log/${level}_function.status)" $log/${level}_function.log
   record ${level}_function $?

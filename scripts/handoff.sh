@@ -2,7 +2,7 @@
 # usage: scripts/handoff.sh, from the project's root (make handoff)
 # The final databases, sign-off reports and output folder default to those of the build folder, and
 # HANDOFF_SLICE, HANDOFF_TOP, HANDOFF_CHECKS, HANDOFF_SIGNOFF, HANDOFF and HANDOFF_WORK override them.
-# HANDOFF_TOP_CONFIG names the top's sign-off configuration, lsq_top_counters for the counter ECO.
+# HANDOFF_TOP_CONFIG names the top's sign-off configuration.
 set -u -o pipefail
 
 slice=${HANDOFF_SLICE:-build/flow/lsq_slice}

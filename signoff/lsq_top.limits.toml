@@ -78,6 +78,11 @@ min = 2.4
 figure = "bench_hit_latency"
 max = 11
 
+# the rate that software reads from OPERATIONS and CYCLES over AXI4-Lite across the workload
+[[goal]]
+figure = "bench_counted_throughput"
+min = 2.4
+
 # outline of four slices at 53% utilisation beside the spine, about 1.6:1, fixed at RTL freeze
 [[goal]]
 figure = "die_area_um2"

@@ -35,11 +35,9 @@ on a short and a spacing fault to VSS at the spine's strap via stacks, which rel
 clears.
 
 **Release 1.2** is release 1.1 with the read-only counters `OPERATIONS` (0x028) and `CYCLES` (0x02C),
-added as an ECO on the top's routed database (`make eco-top`, described in the specification's section
-Counter ECO). The frozen RTL, bench and scripts stay as they are, so `make signoff` alone still builds
-release 1.1, and the RTL and bench changes are the patches in `eco/`. It is the design of commit
-bd40c92, built by `make release` and its targets from a clean checkout and an empty build folder in the release run
-`release-6`, and it is **signed off**:
+added as an ECO on the top's routed database. It is the design of commit bd40c92, built by `make release`
+from a clean checkout and an empty build folder in the release run `release-6`; commit 584a9e4 builds it
+again with `make release`. It is **signed off**:
 
 - `lsq_slice`: SIGNOFF PASS with 29 checks, and with 30 under `--release`;
 - `lsq_top_counters` (the ECO top): SIGNOFF PASS with 31 checks, and with 32 under `--release`, with
@@ -112,11 +110,9 @@ platform, Verilator, Icarus Verilog, OpenSTA and KLayout. `make model` also need
 | `make slice-views`, `make publish-views` | write the slice's abstract and timing models, and copy them to `views/` |
 | `make model` | the Murphi models of the block messages and of the slice pipeline |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make signoff` | release 1.1: every level to GDS, the whole sign-off runs, then the project's flat timing, scan shift, layout and reset checks on the final databases |
-| `make eco-top`, `make eco-signoff` | the counter ECO of release 1.2: its patched copy (`make eco-copy`), synthesis, the ECO stage on release 1.1's routed top, then its sign-off and `make eco-checks` (flat timing, scan shift, scan inputs, layout, reset and the counter wrap check on the ECO top) |
-| `make release` | `make signoff`, then `make eco-signoff`: release 1.1 and the ECO of release 1.2 from one checkout |
+| `make signoff` | every level to GDS, the whole sign-off runs, then the project's flat timing, scan shift, layout, reset and counter wrap checks on the final databases |
 | `make check-flat-timing FLAT_MODE=func FLAT_CORNER=SS` | flat timing of both levels in one mode and corner |
-| `make handoff` | the hand-off views of both levels, the slice's pin order and budgets, and the flat timing and IR reports, with a manifest, from the last sign-off run, for release 1.1 in `build/handoff` and for the ECO top in `build/handoff_counters` |
+| `make handoff` | the hand-off views of both levels, the slice's pin order and budgets, and the flat timing and IR reports, with a manifest, from the last sign-off run, in `build/handoff` |
 | `make check-scan-shift`, `make check-scan-inputs`, `make check-layout`, `make check-reset-x` | the project's scan shift, scan input structure, layout figures and four-state reset checks (`CHECKS_STAGE` names the database) |
 | `make check-counter-wrap` | a start value just below 2^32 loaded into a counter through the scan chains of a routed top, then read over AXI4-Lite after it wraps (`COUNTER_WRAP_TOP_DB`, `COUNTER_WRAP_COUNTERS`) |
 
@@ -126,7 +122,6 @@ platform, Verilator, Icarus Verilog, OpenSTA and KLayout. `make model` also need
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lsq_pkg.sv` holds the sizes |
 | `tb/` | the self-checking top-level testbench and its reference model |
-| `eco/` | the counter ECO of release 1.2: RTL and bench patches, the cone extraction and the ECO stage |
 | `model/` | Murphi models (`make model`) |
 | `models/` | simulation models of macros and cells that the kit lacks or models wrongly |
 | `constraints/` | SDC by level and mode, and the slice's port budgets |
