@@ -92,7 +92,7 @@ $(STAMPS)/slice_floorplan: $(SLICE_RESULTS)/1_synth.odb FORCE
 		flow/lsq_slice/pdn.tcl flow/lsq_slice/scan_swap.tcl flow/common/tracks.tcl flow/common/scan.tcl)
 
 $(STAMPS)/slice_gp: $(STAMPS)/slice_floorplan FORCE
-	$(call stamp,$(STAMPS)/slice_floorplan flow/lsq_slice/scan_stitch.tcl)
+	$(call stamp,$(STAMPS)/slice_floorplan flow/lsq_slice/scan_stitch.tcl flow/lsq_slice/spares.tcl flow/common/spares.tcl)
 
 $(STAMPS)/slice_place: $(STAMPS)/slice_gp FORCE
 	$(call stamp,$(STAMPS)/slice_gp flow/common/place_repair.tcl)
@@ -188,7 +188,8 @@ $(STAMPS)/top_floorplan: $(STAMPS)/top_synth FORCE
 		flow/lsq_top/scan_swap.tcl flow/common/tracks.tcl flow/common/scan.tcl)
 
 $(STAMPS)/top_place: $(STAMPS)/top_floorplan FORCE
-	$(call stamp,$(STAMPS)/top_floorplan flow/lsq_top/scan_stitch.tcl flow/common/place_repair.tcl)
+	$(call stamp,$(STAMPS)/top_floorplan flow/lsq_top/scan_stitch.tcl flow/lsq_top/spares.tcl flow/common/spares.tcl \
+		flow/common/place_repair.tcl)
 
 $(STAMPS)/top_cts: $(STAMPS)/top_place FORCE
 	$(call stamp,$(STAMPS)/top_place flow/lsq_top/clock.tcl flow/common/post_cts.tcl)
@@ -288,7 +289,7 @@ signoff: slice top
 	for mode in func shift; do for corner in SS FF; do \
 		$(MAKE) --no-print-directory check-flat-timing FLAT_MODE=$$mode FLAT_CORNER=$$corner || status=1; \
 	done; done; \
-	$(MAKE) --no-print-directory check-scan-shift check-scan-inputs check-layout CHECKS_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory check-scan-shift check-scan-inputs check-layout check-spares CHECKS_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory check-reset-x || status=1; \
 	$(MAKE) --no-print-directory check-counter-wrap || status=1; \
 	exit $$status
@@ -309,3 +310,19 @@ handoff:
 	FLOW_HOME=$(FLOW_HOME) HANDOFF=$(HANDOFF) HANDOFF_SLICE=$(HANDOFF_SLICE) HANDOFF_TOP=$(HANDOFF_TOP) \
 		HANDOFF_CHECKS=$(HANDOFF_CHECKS) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
 		HANDOFF_CORES=$(HANDOFF_CORES) scripts/handoff.sh
+
+# metal-only trial
+# A copy of a routed level takes a small change built from its spare cells alone, and sign-off's frozen
+# check holds its base layers against the routed level (signoff/lsq_top_spare_trial.toml).
+SPARE_TRIAL_OUTPUT ?= l2_req_valid
+SPARE_TRIAL_HOLD ?= test_mode
+TOP_TRIAL = $(TOP_WORK)/results/asap7/lsq_top/spare_trial
+
+.PHONY: spare-trial
+spare-trial: | $(TOP_WORK)/final.odb
+	mkdir -p $(TOP_TRIAL)
+	cp $(TOP_WORK)/final.odb $(TOP_TRIAL)/6_final.odb
+	cp $(TOP_WORK)/final.sdc $(TOP_TRIAL)/6_final.sdc
+	$(TOP) FLOW_VARIANT=spare_trial SPARE_TRIAL_OUTPUT=$(SPARE_TRIAL_OUTPUT) SPARE_TRIAL_HOLD=$(SPARE_TRIAL_HOLD) \
+		SPARE_TRIAL_RESULTS=$(TOP_TRIAL) RUN_LOG_NAME_STEM=spare_trial run RUN_SCRIPT=flow/common/spare_trial.tcl
+	test -s $(TOP_TRIAL)/spare_trial.odb

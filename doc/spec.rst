@@ -928,6 +928,212 @@ came to 3.87% at the far corner of the south-east slice, because the current
 spreads over M6 to M9 from bumps 40 um away. The denser M7, M8 and M9 bring it
 to 1.44% in the same analysis of the floorplan with the slices' power alone.
 
+Spare cells
+===========
+
+Both levels carry groups of spare cells, so that a fault found after release
+can be fixed by a change of metal and vias alone. A group is a small set of
+unused gates and flip-flops placed together, with every input tied low through
+tie cells of its own and every output left open. An ECO that uses a spare cuts
+its inputs off the tie net, wires it into the logic and routes the changed nets
+again, and leaves every cell of the base layers where it was.
+
+Group contents
+--------------
+
+The kinds follow the cells that each level's netlist uses most and the cells
+that the counter ECO of release 1.2 needed. At synthesis the slice's 32,402
+cells are 17% flip-flops (``DFFHQNx1``), 14% ``INVx1`` and 8% ``BUFx2``,
+followed by ``OA21x2``, ``AO21x1``, ``NAND2x1``, ``AO22x1`` and ``AND3x1``
+at 3 to 5% each. The spine's 34,243 cells are 26% flip-flops, 13% ``INVx1``
+and 7% ``BUFx2``, followed by ``AO32x1``, ``OAI22x1`` and ``AO21x1``. The
+counter ECO added 774 cells, 72 of them flip-flops, and its incrementers are
+built from ``AND3x1``, ``NAND2x1``, ``INVx1``, ``OR3x1`` and ``XNOR2x2``
+(the counter unit of the current synthesis has 277 flip-flops, 267
+inverters, 161 ``AND3x1``, 103 ``NAND2x1`` and 72 ``XNOR2x2`` among its 1,495
+cells). A group therefore holds two flip-flops, two inverters and a buffer
+for repair and hold, two NAND gates and a NOR gate for any function, and one
+each of the complex gates that the level uses most, with an ``XNOR2`` for
+counters and comparators.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - cell
+     - slice
+     - top
+     - use
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - 2
+     - a register, kept as a scan flip-flop so that an ECO can put it on a chain
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 2
+     - inversion, a pair as a delay
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 1
+     - repeater, hold delay
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 2
+     - any function
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - 1
+     - any function
+   * - ``AND3x1_ASAP7_75t_L``
+     - 1
+     - 1
+     - decode, incrementer carry
+   * - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - 1
+     - enable and multiplexer terms
+   * - ``OA21x2_ASAP7_75t_L``
+     - 1
+     -
+     - the slice's most used complex gate
+   * - ``OAI22x1_ASAP7_75t_L``
+     -
+     - 1
+     - the spine's most used complex gate that fits a group
+   * - ``XNOR2x2_ASAP7_75t_L``
+     - 1
+     - 1
+     - counters, comparators
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 4
+     - 4
+     - tie cells, at most 8 inputs each
+
+Every spare is LVT, the threshold that timing repair takes on critical paths,
+since a fix made in metal cannot change a cell's threshold. A group has 26
+inputs in the slice and 27 at the top, so four tie cells take at most eight
+each, and each tie net stays inside the group's two rows of about 4.6 um.
+There is no spare clock gate, so a register that an ECO adds takes the free
+clock of its group and holds its value through a multiplexer built from the
+group's gates.
+
+Clocks and scan
+---------------
+
+The spare flip-flops are connected to the level's clock ahead of the clock
+tree (the slice's ``clk``, and at the top ``clk``, with the second flip-flop
+of each group on ``axi_clk`` where an AXI-domain register lies within 24 um),
+so that the tree builder balances them with the registers around them. A used
+spare then has the skew of its neighbours, and its hold is repaired like
+theirs, with the group's buffer or an inverter pair where a short path needs
+it. The flip-flops are not marked dont_touch, because the tree builder stops on
+a held sink. The gates, tie cells and tie nets are held, so that no repair
+resizes, buffers or removes them.
+
+The spare flip-flops are inserted after the scan chains are stitched and stay
+off them. Their data, scan enable and scan inputs are tied low and their
+outputs open. The chains then hold exactly the design's own registers, in the
+order and lengths that the hand-off's scan order gives, and the spare check can
+show every spare pin tied or open. The cost falls on an ECO that uses a spare
+flip-flop. Left off the chains, the new register is not scanned, and the
+counter wrap check, which presets counters through the chains, cannot reach
+it. An ECO that must keep full scan splices the flip-flop into the chain of
+its band in metal, with three connections (its scan input from the previous
+flip-flop's output, its output to the next one's scan input, and its scan
+enable to ``scan_en``), so that the chain grows by one and the ECO issues its
+scan order again. Its clock pin is a load of the tree in both modes.
+
+Grid
+----
+
+The groups are placed by the spare stage after global placement, once the
+scan chains are stitched (``flow/lsq_slice/spares.tcl`` and
+``flow/lsq_top/spares.tcl``, with the common procedures in
+``flow/common/spares.tcl``). The extent of the placed logic cells is divided
+into whole tiles near the level's pitch, 22 um in the slice and 24 um at the
+top. A group stands at the centre of every tile that holds at least 10 logic
+cells, and at each tile corner where the tile centred there holds at least 600
+cells (800 at the top) of the units that later fixes most likely touch: queue control, the
+predictor and the drain in the slice (the queue's own logic without its field
+storage and its select networks), and the AXI registers and counters, the
+commit sequencer, the store tracker and the L2 arbiter in the spine. A point
+that falls on an excluded place moves to the nearest clear place within half a
+pitch, or is dropped. The group's cells are placed firm on the rows, one site
+apart, clear of taps, and the legalizer moves the logic around them.
+
+No group stands in these places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - place
+     - clearance
+   * - macro channels
+     - 7 um around every slice macro, which covers the channels under 10 um between the
+       macro columns and the 13.6 um gaps between stacked macros
+   * - the slice's pin rows
+     - 6 um from every signal pin of the east edge
+   * - monitor keep-out and halo
+     - 1 um beyond the top's 29 by 29 um placement blockage
+   * - the spine's M7 strap pairs
+     - 0.5 um beside each pair, whose via stacks to the rails left faults with the pins
+       of cells under them
+   * - between the slices
+     - the channels have no rows, and a group keeps 2 um from each slice
+
+A cell at a tile corner lies half a tile from the centre in each direction, 22
+um in the slice and about 26 um at the top, and points moved off excluded places
+add up to half a pitch. The limits below hold the distance from each logic
+cell's centre to the centre of its nearest group, counted in x plus y. The
+slice's worst cells are the hold buffers on the macro inputs inside the macro
+channels, which no group may enter.
+
+.. list-table:: Spare groups by level
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - figure
+     - slice
+     - top
+     - run
+   * - groups (grid and dense)
+     - 36 (25 and 11)
+     - 43 (36 and 7)
+     - spare stage on the global placement of ``spare-trial-1``
+   * - cells, tie cells included
+     - 576
+     - 688
+     -
+   * - share of the level's logic cells
+     - 1.77% of 32,587
+     - 1.97% of 34,935
+     -
+   * - worst distance, limit
+     - 46.1 um, at most 50 um
+     - 36.0 um, at most 40 um
+     -
+   * - 95th percentile distance, limit
+     - 19.4 um, at most 22 um
+     - 20.4 um, at most 22 um
+     -
+
+The spares add about 63 um2 of cells to the slice, 0.4 points of its
+utilization on the 16,593 um2 outline, and about 76 um2 to the spine. The
+project's spare check (``make check-spares``) counts each level's spares by
+kind, finds every input tied and every output unloaded, and holds the
+distances to the limits above.
+
+What the spares serve
+---------------------
+
+One group serves a fix of up to about a dozen gates and two registers in one
+place, and a few neighbouring groups one of a few dozen cells. A change of the
+size of the counter ECO, 774 cells with 72 flip-flops, exceeds the spine's 516
+spare gates and flip-flops and remains a base-layer change. A fix that needs a
+clock gate, another threshold or a cell kind that no group holds is built from
+the group's gates where it can be, and otherwise also needs the base layers.
+
 Timing budgets
 ==============
 

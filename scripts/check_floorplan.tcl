@@ -182,16 +182,22 @@ if {[info exists ::env(SLICE_DB)]} {
         [expr {[llength $column_x] == 2 && [lindex $column_x 0] == [$core xMin] && $channel <= 10.0}] \
         [format "%d columns, outer one on the west core edge, channel %.2f um" [llength $column_x] $channel]
 
+    # spare flops stay off the chains
     set chains [scan_chains 0 8]
     set flops 0
+    set spares 0
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
-            incr flops
+            if {[string match spare_* [$inst getName]]} {
+                incr spares
+            } else {
+                incr flops
+            }
         }
     }
     set chained [tcl::mathop::+ 0 {*}[dict values $chains]]
     check "slice scan chains" [expr {[dict size $chains] == 8 && $chained == $flops}] \
-        "[dict size $chains] of 8 chains complete, $chained of $flops scan flops on them"
+        "[dict size $chains] of 8 chains complete, $chained of $flops scan flops on them, $spares spare flops off them"
 }
 
 # top level

@@ -17,7 +17,8 @@ FLAT_TOP_SPEF ?= build/flow/lsq_top/final.spef
 .PHONY: check-reset-x check-flat-timing check-flat-timing-placed checks-placed-netlists check-scan-shift check-layout \
 	check-cases-reset_x_missing_reset check-cases-flat_timing_short_period check-cases-flat_timing_unannotated_net \
 	check-cases-scan_shift_broken_chain check-cases-slvt_share \
-	check-scan-inputs check-cases-scan_inputs_functional_load
+	check-scan-inputs check-cases-scan_inputs_functional_load \
+	check-spares check-cases-spares_output_loaded check-cases-spares_floating_input
 
 # four-state reset
 # Each check-cases target runs a check on a bad input from tests/cases, and passes only when the check
@@ -124,6 +125,38 @@ check-cases-slvt_share:
 	DB=$(CHECKS)/cases/slvt_share.odb $(CHECKS_OPENROAD) scripts/layout_figures.tcl > $(CHECKS)/case_slvt_share.log 2>&1; \
 		status=$$?; grep -E '^(FIGURE slvt|FAIL)' $(CHECKS)/case_slvt_share.log; \
 		test $$status -ne 0 && grep -q '^FAIL SLVT share' $(CHECKS)/case_slvt_share.log
+
+# spare cells of both levels
+check-spares:
+	mkdir -p $(CHECKS)
+	: > $(CHECKS)/spares.txt; failed=0; \
+	for db in $(CHECKS_SLICE_DB) $(CHECKS_TOP_DB); do \
+		DB=$$db $(CHECKS_OPENROAD) scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1 || failed=1; \
+		grep -E '^(spares|FIGURE|PASS|FAIL)' $(CHECKS)/spares.log | tee -a $(CHECKS)/spares.txt; \
+	done; \
+	test $$failed -eq 0
+
+check-cases-spares_output_loaded:
+	mkdir -p $(CHECKS)/cases
+	DB=$(CHECKS_SLICE_DB) OUT=$(CHECKS)/cases/spares_output_loaded.odb $(CHECKS_OPENROAD) \
+		tests/cases/spares_output_loaded/load_output.tcl
+	DB=$(CHECKS)/cases/spares_output_loaded.odb $(CHECKS_OPENROAD) scripts/check_spares.tcl \
+		> $(CHECKS)/case_spares_output_loaded.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/case_spares_output_loaded.log; \
+		test $$status -ne 0 && \
+		grep -q '^FAIL spares: outputs open: .* 1 loaded (spare_g000_nand2x1_0/Y on spare_case_net)$$' \
+			$(CHECKS)/case_spares_output_loaded.log
+
+check-cases-spares_floating_input:
+	mkdir -p $(CHECKS)/cases
+	DB=$(CHECKS_SLICE_DB) OUT=$(CHECKS)/cases/spares_floating_input.odb $(CHECKS_OPENROAD) \
+		tests/cases/spares_floating_input/untie_input.tcl
+	DB=$(CHECKS)/cases/spares_floating_input.odb $(CHECKS_OPENROAD) scripts/check_spares.tcl \
+		> $(CHECKS)/case_spares_floating_input.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/case_spares_floating_input.log; \
+		test $$status -ne 0 && \
+		grep -q '^FAIL spares: inputs tied: .* 1 not (spare_g000_nand2x1_0/A open)$$' \
+			$(CHECKS)/case_spares_floating_input.log
 
 # counter wrap at 2^32, from a start value loaded through the scan chains of the routed levels
 COUNTER_WRAP_TOP_DB ?= build/flow/lsq_top/final.odb

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the landing checks: sign-off's function and constraint checks of both levels,
-# the slice flow through global placement, and the project's own floorplan, scan and reset checks
+# the slice flow through global placement, and the project's own floorplan, spare, scan and reset checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 [ -e build ] || mkdir build
@@ -77,6 +77,15 @@ record floorplan_targets $?
 
 make check-cases FLOW_WORK=$flow > $log/floorplan_targets_bad_input.log 2>&1
 record floorplan_targets_bad_input $?
+
+# spare groups of the slice after global placement
+slice_gp=$flow/lsq_slice/results/asap7/lsq_slice/base/3_3_place_gp.odb
+make check-spares CHECKS_SLICE_DB=$slice_gp CHECKS_TOP_DB= > $log/spares.log 2>&1
+record spares $?
+
+make check-cases-spares_floating_input check-cases-spares_output_loaded CHECKS_SLICE_DB=$slice_gp \
+  > $log/spares_bad_input.log 2>&1
+record spares_bad_input $?
 
 make check-reset-x > $log/reset_x.log 2>&1
 record reset_x $?

@@ -1,8 +1,10 @@
 # Run as: openroad -python -no_init -exit scripts/layout_geometry.py ODB JSON [BLOCK_ODB ...]
-# Writes the die, blocks, macros, blockages and spine straps of a routed database for
-# scripts/layout_picture.py. The databases of hardened blocks, when named, place their macros too.
+# Writes the die, blocks, macros, spare groups, blockages and spine straps of a routed database for
+# scripts/layout_picture.py. The databases of hardened blocks, when named, place their macros and spare
+# groups too.
 import json
 import os
+import re
 import sys
 
 import odb
@@ -28,6 +30,18 @@ def block_instances(block):
     return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 
 
+def spare_groups(block):
+    dbu = block.getDbUnitsPerMicron()
+    groups = {}
+    for inst in block.getInsts():
+        group = re.match(r"spare_(g\d+)_", inst.getName())
+        if group:
+            groups.setdefault(group.group(1), []).append(microns(inst.getBBox(), dbu))
+    return {name: [min(box[0] for box in boxes), min(box[1] for box in boxes),
+                   max(box[2] for box in boxes), max(box[3] for box in boxes)]
+            for name, boxes in sorted(groups.items())}
+
+
 # The Python binding of dbTransform.apply takes no Rect, so a lower level's die is laid on the instance's
 # box by the instance's orientation, as the GDS merge lays it.
 def placed(box, die, frame, orient):
@@ -51,9 +65,10 @@ for path in sys.argv[3:]:
     level = read(path)
     lower[level.getName()] = level
 
-# blocks and macros
+# blocks, macros and spare groups
 blocks = []
 macros = []
+spares = [{"name": name, "box": box} for name, box in spare_groups(block).items()]
 for inst in block_instances(block):
     master = inst.getMaster().getName()
     box = microns(inst.getBBox(), dbu)
@@ -68,6 +83,9 @@ for inst in block_instances(block):
                        inst.getOrient())
         macros.append({"name": plain(inst.getName() + "/" + macro.getName()), "master": macro.getMaster().getName(),
                        "box": where})
+    for name, group in spare_groups(level).items():
+        where = placed(group, microns(level.getDieArea(), level_dbu), box, inst.getOrient())
+        spares.append({"name": plain(inst.getName() + "/" + name), "box": where})
 
 # spine
 # The spine is the span of the die that no block covers across, between the west and the east blocks.
@@ -107,9 +125,10 @@ routing = [{"layer": shape.getTechLayer().getName(), "box": microns(shape, dbu)}
            for shape in (obstruction.getBBox() for obstruction in block.getObstructions())]
 
 geometry = {"design": block.getName(), "die": microns(die, dbu), "blocks": blocks, "macros": macros,
-            "spine": spine, "straps": straps, "placement_blockages": placement, "routing_blockages": routing}
+            "spare_groups": spares, "spine": spine, "straps": straps, "placement_blockages": placement,
+            "routing_blockages": routing}
 os.makedirs(os.path.dirname(os.path.abspath(sys.argv[2])), exist_ok=True)
 with open(sys.argv[2], "w") as output:
     json.dump(geometry, output, indent=1)
-print(f"{block.getName()}: {len(blocks)} blocks, {len(macros)} macros, {len(straps)} straps, "
-      f"{len(placement)} placement and {len(routing)} routing blockages in {sys.argv[2]}")
+print(f"{block.getName()}: {len(blocks)} blocks, {len(macros)} macros, {len(spares)} spare groups, "
+      f"{len(straps)} straps, {len(placement)} placement and {len(routing)} routing blockages in {sys.argv[2]}")

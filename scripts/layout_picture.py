@@ -27,6 +27,7 @@ style = {
     "keepout": (0xd23a3a, 0xd23a3a, 5, 0),
     "keepout edge": (0xc02020, 0xc02020, 0, 2),
     "straps": (0x6a3d9a, 0x6a3d9a, 0, 0),
+    "spares": (0xffd400, 0x1a1a1a, 0, 0),
     "blocks": (0x202020, 0x202020, 0, 2),
     "die": (0x000000, 0x000000, 0, 1),
     "halo": (0xffffff, 0xffffff, 0, 0),
@@ -60,6 +61,11 @@ scale = (width - 2 * margin) / die.width()
 pixel = 1 / scale
 
 
+# a group is a few microns wide, so it is marked by a square of fixed size at its centre
+spares = [db.DBox(*group["box"]).center() for group in geometry.get("spare_groups", [])]
+spares = [db.DBox(point, point).enlarged(3.5 * pixel, 3.5 * pixel) for point in spares]
+
+
 def text_box(text, centre):
     half_width = (len(text) * char_width + 4) * pixel / 2
     half_height = (line_height + 2) * pixel / 2
@@ -72,7 +78,7 @@ layout = db.Layout()
 layout.dbu = source.dbu
 top = layout.create_cell(geometry["design"])
 layers = {}
-order = ["cells"] + masters + ["keepout", "keepout edge", "straps", "blocks", "die", "halo", "text"]
+order = ["cells"] + masters + ["keepout", "keepout edge", "straps", "blocks", "die", "halo", "spares", "text"]
 for number, name in enumerate(order):
     layers[name] = layout.layer(number + 1, 0, name)
     style.setdefault(name, style["macro"])
@@ -111,7 +117,7 @@ def label(text, centre):
     labels.append(text_box(text, centre))
 
 
-def place(text, box, inside=True):
+def place(text, box, inside=True, avoid=()):
     size = text_box(text, db.DPoint(0, 0))
     gap = 4 * pixel
     centre = box.center()
@@ -125,6 +131,7 @@ def place(text, box, inside=True):
         clear = die.contains(area.p1) and die.contains(area.p2)
         clear = clear and not any(area.overlaps(other) for other in labels)
         clear = clear and not any(area.overlaps(other) for _, _, other in macros if other != box)
+        clear = clear and not any(area.overlaps(other) for other in avoid)
         if clear:
             label(text, candidate)
             return
@@ -147,6 +154,8 @@ for blockage in geometry["placement_blockages"]:
     draw("keepout", db.DBox(*blockage["box"]))
 for strap in geometry["straps"]:
     draw("straps", db.DBox(*strap["box"]))
+for marker in spares:
+    draw("spares", marker)
 for name, box in blocks:
     draw("blocks", box)
 draw("die" if blocks else "blocks", die)
@@ -162,7 +171,7 @@ if blocks:
         place("keep-out", db.DBox(*blockage["box"]), inside=False)
 else:
     for name, master, box in sorted(macros, key=lambda macro: macro[2].width(), reverse=True):
-        place(short_name(name), box)
+        place(short_name(name), box, avoid=spares)
 
 # legend
 entries = [("blocks", f"{geometry['blocks'][0]['master'] if blocks else geometry['design']} outline")]
@@ -175,6 +184,8 @@ if geometry["placement_blockages"]:
     routed = sorted({blockage["layer"] for blockage in geometry["routing_blockages"]})
     blocked = f", {routed[0]}-{routed[-1]} routing" if routed else ""
     entries.append(("keepout", f"keep-out (placement{blocked} blockage)"))
+if spares:
+    entries.append(("spares", "spare cell groups"))
 entries.append(("cells", "logic cells"))
 
 swatch = db.DVector(20 * pixel, 11 * pixel)

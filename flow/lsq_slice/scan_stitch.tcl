@@ -8,3 +8,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 stitch_scan_chains $scan_flops 0 8
+
+# spare cells, once the chains are stitched, so that they stay out of them
+source flow/lsq_slice/spares.tcl

@@ -20,3 +20,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 stitch_scan_chains $core_flops 32 6
 stitch_scan_chains $axi_scan_flops 38 2
+
+# spare cells, once the chains are stitched, so that they stay out of them
+source flow/lsq_top/spares.tcl
