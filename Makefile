@@ -326,3 +326,4 @@ spare-trial: | $(TOP_WORK)/final.odb
 	$(TOP) FLOW_VARIANT=spare_trial SPARE_TRIAL_OUTPUT=$(SPARE_TRIAL_OUTPUT) SPARE_TRIAL_HOLD=$(SPARE_TRIAL_HOLD) \
 		SPARE_TRIAL_RESULTS=$(TOP_TRIAL) RUN_LOG_NAME_STEM=spare_trial run RUN_SCRIPT=flow/common/spare_trial.tcl
 	test -s $(TOP_TRIAL)/spare_trial.odb
+	SPARES_USED=$(TOP_TRIAL)/spares_used.txt DB=$(TOP_TRIAL)/spare_trial.odb $(CHECKS_OPENROAD) scripts/check_spares.tcl

@@ -461,3 +461,101 @@ sign-off checks.
        specification describes them.
      - every bench run of ``signoff/lsq_top.toml``, its coverage and its
        mutants
+
+Spare cell review
+=================
+
+The spare-cell plan of release 2.0 (section Spare cells of the specification)
+was reviewed by a reviewer given only the requirements, the specification and
+the plan, who worked cases of area, reach, ties, clocks, scan, hold and setup
+through it, and measured the groups against the counter ECO of release 1.2.
+SP-1 to SP-8 are the findings. Cases that held include the outline and
+utilization of both levels with the spares, a tie cell's loads, and the clock
+of a spare flip-flop beside the AXI registers. The plan was corrected as
+stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - SP-1
+     - The spare flip-flops stay off the scan chains, so an ECO that builds
+       two counter bits from them leaves registers that the scan chains
+       cannot load, and the counter wrap check, which presets counters
+       through the chains, cannot reach them. The reason the plan gave, that
+       a chain link through a spare would have to be cut before use, was
+       wrong, since a stitched spare needs only its data input moved.
+     - serious
+     - The spares stay off the chains, so that the chains hold exactly the
+       design's registers and every spare pin can be shown tied or open. The
+       plan now states the cost and the splice of a used flip-flop into its
+       band's chain by three metal connections, with a new scan order.
+     - the spare check's scan chains item; the specification's section
+       Clocks and scan
+   * - SP-2
+     - The ingress registers take most of the top's 2,564 hold buffers,
+       about 2.3 for each north-edge input, and a group of one buffer and
+       an inverter pair had two delay stages for a used spare flip-flop on
+       such an input.
+     - serious
+     - Each group also holds a ``BUFx4``, so it gives three delays that keep
+       the polarity (two buffers and the inverter pair), and the next tiles'
+       groups more.
+     - ``spare-trial-1`` (group contents in the spare check)
+   * - SP-3
+     - The plan claimed a dozen gates and two registers from one group. With
+       no spare clock gate, each enabled register needs a multiplexer of two
+       or three of the group's gates, which leaves three or four for the
+       function.
+     - minor
+     - The plan gives the capacity as eleven gates without a register, or
+       two enabled registers with three or four gates.
+     - the specification's section What the spares serve
+   * - SP-4
+     - The plan measured the groups against 774 cells, while the counter
+       ECO added 859 in all and closed its timing with 10 resizes and 2
+       moves, which are base-layer changes, and no group held a driver
+       stronger than x2.
+     - serious
+     - The figures are corrected, each group holds a ``BUFx4`` that takes
+       over a load in place of an upsize, and a fix that closes only with a
+       resize or move is listed as needing the base layers.
+     - the specification's sections Group contents and What the spares
+       serve
+   * - SP-5
+     - Every spare is LVT, and the binding paths close in LVT within a few ps
+       (+1.6 and +5.0 ps at the top), so a fix that adds one gate of about
+       45 ps to such a path cannot close from spares.
+     - minor
+     - The plan lists such fixes as needing the base layers. SLVT spares were
+       not added, because a fix on a binding path also needs the detour to
+       the group, which no threshold recovers.
+     - the specification's section What the spares serve
+   * - SP-6
+     - The ECO stage of a full build moves cells whose pins lie under the
+       spine's strap via stacks, and a metal-only fix moves nothing, so a new
+       connection to such a pin may not route.
+     - minor
+     - The plan lists such fixes as needing the base layers.
+     - the specification's section What the spares serve
+   * - SP-7
+     - The requirements ask that every cell serves the function, and the
+       plan adds 2,448 slice and 731 spine cells with tied inputs and open
+       outputs that the cell tables did not count apart.
+     - minor
+     - The specification names the spares as the one class of cells outside
+       the function, which the release plan asks for, and the cell classes
+       count them apart.
+     - ``scripts/cell_classes.tcl`` (class spares)
+   * - SP-8
+     - The spare check requires every spare tied and open, so it fails on
+       the first database in which an ECO has used one.
+     - minor
+     - The check takes the list of spares that an ECO used and holds those
+       connected and the rest to the rules.
+     - the metal-only trial, which checks its database with its list

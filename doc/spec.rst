@@ -947,14 +947,16 @@ cells are 17% flip-flops (``DFFHQNx1``), 14% ``INVx1`` and 8% ``BUFx2``,
 followed by ``OA21x2``, ``AO21x1``, ``NAND2x1``, ``AO22x1`` and ``AND3x1``
 at 3 to 5% each. The spine's 34,243 cells are 26% flip-flops, 13% ``INVx1``
 and 7% ``BUFx2``, followed by ``AO32x1``, ``OAI22x1`` and ``AO21x1``. The
-counter ECO added 774 cells, 72 of them flip-flops, and its incrementers are
-built from ``AND3x1``, ``NAND2x1``, ``INVx1``, ``OR3x1`` and ``XNOR2x2``
+counter ECO copied 774 cells of the new logic, 72 of them flip-flops, into the
+routed top, and its repair added 85 buffers, resized 10 cells and moved 2, 859
+cells added in all. Its incrementers are built from ``AND3x1``, ``NAND2x1``, ``INVx1``, ``OR3x1`` and ``XNOR2x2``
 (the counter unit of the current synthesis has 277 flip-flops, 267
 inverters, 161 ``AND3x1``, 103 ``NAND2x1`` and 72 ``XNOR2x2`` among its 1,495
 cells). A group therefore holds two flip-flops, two inverters and a buffer
-for repair and hold, two NAND gates and a NOR gate for any function, and one
-each of the complex gates that the level uses most, with an ``XNOR2`` for
-counters and comparators.
+for repair and hold, a strong buffer that takes over part of a load where the
+base layers would upsize a driver, two NAND gates and a NOR gate for any
+function, and one each of the complex gates that the level uses most, with an
+``XNOR2`` for counters and comparators.
 
 .. list-table:: One spare group
    :header-rows: 1
@@ -976,6 +978,10 @@ counters and comparators.
      - 1
      - 1
      - repeater, hold delay
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - 1
+     - a split load in place of an upsize, hold delay
    * - ``NAND2x1_ASAP7_75t_L``
      - 2
      - 2
@@ -1010,12 +1016,14 @@ counters and comparators.
      - tie cells, at most 8 inputs each
 
 Every spare is LVT, the threshold that timing repair takes on critical paths,
-since a fix made in metal cannot change a cell's threshold. A group has 26
-inputs in the slice and 27 at the top, so four tie cells take at most eight
-each, and each tie net stays inside the group's two rows of about 4.6 um.
+since a fix made in metal cannot change a cell's threshold. A group has 27
+inputs in the slice and 28 at the top, so four tie cells take at most eight
+each, and each tie net stays inside the group's two rows of about 5 um.
 There is no spare clock gate, so a register that an ECO adds takes the free
 clock of its group and holds its value through a multiplexer built from the
-group's gates.
+group's gates. With the flip-flop's inverted output, one such multiplexer
+costs two gates (``AO21`` and ``NOR2``), and a second one three (``OA21`` or
+``OAI22``, ``NAND2`` and an inverter).
 
 Clocks and scan
 ---------------
@@ -1028,7 +1036,11 @@ spare then has the skew of its neighbours, and its hold is repaired like
 theirs, with the group's buffer or an inverter pair where a short path needs
 it. The flip-flops are not marked dont_touch, because the tree builder stops on
 a held sink. The gates, tie cells and tie nets are held, so that no repair
-resizes, buffers or removes them.
+resizes, buffers or removes them. A used spare flip-flop on a compute-array
+input at the spine's north edge needs the most hold delay, since the ingress
+registers there take most of the top's hold buffers, about 2.3 for each input
+pin. Its group gives three delays that keep the polarity (the two buffers and
+the inverter pair), and the groups of the next tiles more.
 
 The spare flip-flops are inserted after the scan chains are stitched and stay
 off them. Their data, scan enable and scan inputs are tied low and their
@@ -1102,24 +1114,28 @@ channels, which no group may enter.
      - 43 (36 and 7)
      - spare stage on the global placement of ``spare-trial-1``
    * - cells, tie cells included
-     - 576
-     - 688
+     - 612
+     - 731
      -
    * - share of the level's logic cells
-     - 1.77% of 32,587
-     - 1.97% of 34,935
+     - 1.88% of 32,587
+     - 2.09% of 34,935
      -
    * - worst distance, limit
-     - 46.1 um, at most 50 um
-     - 36.0 um, at most 40 um
+     - 45.9 um, at most 50 um
+     - 36.1 um, at most 40 um
      -
    * - 95th percentile distance, limit
-     - 19.4 um, at most 22 um
+     - 19.3 um, at most 22 um
      - 20.4 um, at most 22 um
      -
 
-The spares add about 63 um2 of cells to the slice, 0.4 points of its
-utilization on the 16,593 um2 outline, and about 76 um2 to the spine. The
+The spares add about 70 um2 of cells to the slice, 0.4 points of its
+utilization on the 16,593 um2 outline, and about 83 um2 to the spine. They are
+the one class of cells that serves no function of the design, so the cell
+tables count them apart. The logic cells that the distances count include the
+tree's and repair's buffers once they are placed, so the share falls as those
+are added. The
 project's spare check (``make check-spares``) counts each level's spares by
 kind, finds every input tied and every output unloaded, and holds the
 distances to the limits above.
@@ -1127,12 +1143,27 @@ distances to the limits above.
 What the spares serve
 ---------------------
 
-One group serves a fix of up to about a dozen gates and two registers in one
-place, and a few neighbouring groups one of a few dozen cells. A change of the
-size of the counter ECO, 774 cells with 72 flip-flops, exceeds the spine's 516
-spare gates and flip-flops and remains a base-layer change. A fix that needs a
-clock gate, another threshold or a cell kind that no group holds is built from
-the group's gates where it can be, and otherwise also needs the base layers.
+One group serves a fix of eleven gates without a register, or two enabled
+registers with the three or four gates that their multiplexers leave, and a
+few neighbouring groups a fix of a few dozen cells. The project's spare check
+takes the list of spares that such an ECO used (``SPARES_USED``) and holds
+each of them connected and every other spare to the rules above.
+
+These need the base layers, because metal alone cannot make them:
+
+- a change of the size of the counter ECO, whose 859 added cells and 72
+  flip-flops exceed the spine's 559 spare gates and flip-flops;
+- a fix whose timing closes only with a resized or moved cell, as the counter
+  ECO's did with 10 resizes and 2 moves, unless a spare buffer can take over
+  the load;
+- a fix that adds a logic level to a binding path (the arrival stage, the
+  crossbars or the tracker search), since those close in LVT within a few ps
+  and a spare is no faster than the cells it would join;
+- a clock gate, another threshold or a cell kind that no group holds and the
+  group's gates cannot build;
+- a new connection to a pin under a via stack of the spine's M7 strap pairs,
+  where the ECO stage of a full build would move the cell, which a metal-only
+  change cannot do.
 
 Timing budgets
 ==============

@@ -3,7 +3,7 @@
 # and other buffers by their masters, so buffers of synthesis count as buffers too. Fill and decaps
 # are left out.
 read_db $::env(DB)
-set counts [dict create taps 0 macros 0 clock 0 hold 0 buffers 0 logic 0]
+set counts [dict create taps 0 macros 0 spares 0 clock 0 hold 0 buffers 0 logic 0]
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -14,6 +14,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         set class taps
     } elseif {$type eq "BLOCK"} {
         set class macros
+    } elseif {[string match spare_g* $name]} {
+        set class spares
     } elseif {[regexp {^(clkbuf|clkload|clkinv|delaybuf|memory_clock_buffer)|_clk_delay_} $name]} {
         set class clock
     } elseif {[string match hold* $name]} {

@@ -105,6 +105,22 @@ if {$design eq "lsq_slice"} {
 }
 puts "spares of $design from $::env(DB)"
 
+# spares that an ECO has used, one name a line in the file SPARES_USED
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    if {![file exists $::env(SPARES_USED)]} {
+        check "used spares" 0 "no list at SPARES_USED=$::env(SPARES_USED)"
+        finish
+    }
+    set channel [open $::env(SPARES_USED)]
+    foreach line [split [read $channel] "\n"] {
+        if {[string trim $line] ne ""} {
+            dict set used [string trim $line] 0
+        }
+    }
+    close $channel
+}
+
 # spares and logic cells
 set kinds [dict create]
 set groups [dict create]
@@ -235,8 +251,31 @@ set unclocked {}
 set outputs 0
 set loaded {}
 set chained {}
+set used_wrong {}
 foreach inst [concat $gates $flops] {
     set group [dict get $group_of [$inst getName]]
+    if {[dict exists $used [$inst getName]]} {
+        dict set used [$inst getName] 1
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            set net [$iterm getNet]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$mterm getIoType] eq "INPUT"} {
+                if {$net eq "NULL" || [dict exists $tie_nets [$net getName]]} {
+                    lappend used_wrong "[pin_name $iterm] [expr {$net eq "NULL" ? {open} : {tied}}]"
+                }
+            } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            lappend used_wrong "[$inst getName] drives nothing"
+        }
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} {
@@ -285,6 +324,16 @@ foreach inst [concat $gates $flops] {
             }
         }
     }
+}
+if {[dict size $used] > 0} {
+    dict for {name found} $used {
+        if {!$found} {
+            lappend used_wrong "$name is no spare gate or flop"
+        }
+    }
+    check "used spares" [expr {[llength $used_wrong] == 0}] \
+        "[dict size $used] spares that the ECO used, each with its inputs off the tie nets and a load,\
+        [llength $used_wrong] not[examples $used_wrong]"
 }
 check "inputs tied" [expr {$inputs > 0 && [llength $untied] == 0}] \
     "$inputs inputs of [expr {[llength $gates] + [llength $flops]}] gates and flops on their group's tie nets,\

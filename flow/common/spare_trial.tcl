@@ -103,6 +103,9 @@ close $channel
 puts "spare trial: the router left $violations violations"
 
 file mkdir $::env(SPARE_TRIAL_RESULTS)
+set channel [open $::env(SPARE_TRIAL_RESULTS)/spares_used.txt w]
+puts $channel [join [list [$inverter getName] [$nor getName]] "\n"]
+close $channel
 write_db $::env(SPARE_TRIAL_RESULTS)/spare_trial.odb
 write_verilog $::env(SPARE_TRIAL_RESULTS)/spare_trial.v
 puts "spare trial: [expr {[clock seconds] - $started}] s"

@@ -83,17 +83,27 @@ proc spare_logic_cells {} {
     return $cells
 }
 
+# The cells fill two rows, each cell going to the shorter one, in the order of ::spare_kinds after the
+# tie cells, as spare_insert_group places them.
 proc spare_group_width {} {
-    set width 0.0
+    set widths {}
+    set tie [[ord::get_db] findMaster $::spare_tie]
+    for {set k 0} {$k < $::spare_ties} {incr k} {
+        lappend widths [spare_um [$tie getWidth]]
+    }
     foreach kind $::spare_kinds {
         lassign $kind master_name count
         set master [[ord::get_db] findMaster $master_name]
-        set width [expr {$width + $count * ([spare_um [$master getWidth]] + 2 * $::spare_site_width)}]
+        for {set k 0} {$k < $count} {incr k} {
+            lappend widths [spare_um [$master getWidth]]
+        }
     }
-    set tie [[ord::get_db] findMaster $::spare_tie]
-    set width [expr {$width + $::spare_ties * ([spare_um [$tie getWidth]] + 2 * $::spare_site_width)}]
-    # two rows
-    return [expr {$width / 2}]
+    set rows {0.0 0.0}
+    foreach width $widths {
+        set row [expr {[lindex $rows 0] <= [lindex $rows 1] ? 0 : 1}]
+        lset rows $row [expr {[lindex $rows $row] + $width + 2 * $::spare_site_width}]
+    }
+    return [tcl::mathfunc::max {*}$rows]
 }
 
 # Returns the lower left corner of the clear group place nearest to the point within half a pitch, on a row

@@ -1,12 +1,14 @@
 source flow/common/spares.tcl
 
 # group
-# Two scan flops and the ten gates that the spine's netlist and the counter ECO used most, in LVT, the
-# threshold that timing repair takes on critical paths. Each tie cell takes at most eight inputs.
+# Two scan flops, the gates that the spine's netlist and the counter ECO used most, and a strong buffer
+# that takes over a load in place of an upsize, in LVT, the threshold that timing repair takes on critical
+# paths. Each tie cell takes at most eight inputs.
 set ::spare_kinds {
     {SDFHx1_ASAP7_75t_L 2}
     {INVx1_ASAP7_75t_L 2}
     {BUFx2_ASAP7_75t_L 1}
+    {BUFx4_ASAP7_75t_L 1}
     {NAND2x1_ASAP7_75t_L 2}
     {NOR2x1_ASAP7_75t_L 1}
     {AND3x1_ASAP7_75t_L 1}
