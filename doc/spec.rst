@@ -1126,7 +1126,7 @@ channels, which no group may enter.
      - 36.1 um, at most 40 um
      -
    * - 95th percentile distance, limit
-     - 19.3 um, at most 22 um
+     - 19.4 um, at most 22 um
      - 20.4 um, at most 22 um
      -
 

@@ -620,3 +620,23 @@ table give the tool's lines, the diagnosis and what followed.
      - 2, then 0 after the top's ECO stage; 0 on the ECO top
      - as ``release-5``; ECO 859 added, 319 removed, 10 resized, 2 moved
      - 389.4 x 243.8 um
+   * - ``spare-trial-1``
+     - both levels with the spare stage
+     - slice global route (then its final database), top global route against release 1.2's slice views
+     - slice +0.13, top +0.24 after repair at global route
+     - 0.0
+     - slice +6.0, top +5.0 after repair at global route
+     - none at either level
+     - not run at global route
+     - 612 spare cells in the slice, 731 at the top
+     - 140.7 x 117.9 um, 389.4 x 243.8 um
+   * - ``ci-14``
+     - both, counters in the RTL and spares
+     - the landing checks on a fresh clone of commit c0c8fc4 (12 passed in 607 s, beside a slice route)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not counted
+     - not measured

@@ -53,7 +53,7 @@ memories' typical-only views, so timing, power and IR figures are estimates.
 | line and branch coverage | 90% | 100% and 100% at both levels | `release-5` |
 | scan shift through every chain | every chain | 40 of 40 chains deliver on the final netlists of both levels; no control output is unknown after either reset | `release-6` |
 | mutants | sign-off's bar | passed at both levels | `release-6` |
-| spare cells | about 1.5 to 2% of each level's logic cells, every logic cell within reach | release 2.0's plan: slice 612 cells (1.88%), worst 45.9 um and 95th percentile 19.3 um to a group; spine 731 cells (2.09%), 36.1 um and 20.4 um | `spare-trial-1`, at global placement |
+| spare cells | about 1.5 to 2% of each level's logic cells, every logic cell within reach | release 2.0's plan: slice 612 cells (1.88%), worst 45.9 um and 95th percentile 19.4 um to a group; spine 731 cells (2.09%), 36.1 um and 20.4 um | `spare-trial-1`, at global placement |
 | release run, from an empty build folder | within six hours | not met by release 1.2 on this machine (4 h 50 min to the top's database, then 1 h 44 min of ECO stage) | `release-6` |
 
 The cell count is well over the requirement's estimate. The specification's sections on sizes give
