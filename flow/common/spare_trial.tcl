@@ -94,7 +94,8 @@ foreach inst [list $inverter $nor] {
 }
 puts "spare trial: [llength [lsort -unique $touched]] nets rerouted"
 
-global_route -end_incremental
+# The fill stays, since it is part of the base layers, and the router works around it.
+global_route -end_incremental -allow_congestion
 set report $::env(REPORTS_DIR)/spare_trial_drc.rpt
 detailed_route -output_drc $report -droute_end_iter 9 -verbose 1
 set channel [open $report]
@@ -102,6 +103,7 @@ set violations [llength [regexp -all -inline {violation type:} [read $channel]]]
 close $channel
 puts "spare trial: the router left $violations violations"
 
+source flow/common/wire_ends.tcl
 file mkdir $::env(SPARE_TRIAL_RESULTS)
 set channel [open $::env(SPARE_TRIAL_RESULTS)/spares_used.txt w]
 puts $channel [join [list [$inverter getName] [$nor getName]] "\n"]
