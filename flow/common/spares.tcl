@@ -174,7 +174,8 @@ proc spare_insert_group {index x y} {
     for {set k 0} {$k < $::spare_ties} {incr k} {
         set tie [odb::dbInst_create $block [$db findMaster $::spare_tie] "${name}_tie_$k"]
         lappend ties $tie
-        set net [odb::dbNet_create $block "${name}_tie_$k"]
+        # A net may not share its name with an instance in the written netlist.
+        set net [odb::dbNet_create $block "${name}_low_$k"]
         [$tie findITerm $::spare_tie_pin] connect $net
     }
 
