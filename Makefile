@@ -313,13 +313,17 @@ handoff:
 
 # metal-only trial
 # A copy of a routed level takes a small change built from its spare cells alone, and sign-off's frozen
-# check holds its base layers against the routed level (signoff/lsq_top_spare_trial.toml).
+# check holds its base layers against the routed level (signoff/lsq_top_spare_trial.toml, and
+# signoff/lsq_slice_spare_trial.toml for the slice, whose output is evt_valid).
 SPARE_TRIAL_OUTPUT ?= l2_req_valid
 SPARE_TRIAL_HOLD ?= test_mode
 TOP_TRIAL = $(TOP_WORK)/results/asap7/lsq_top/spare_trial
+SLICE_TRIAL = $(SLICE_WORK)/results/asap7/lsq_slice/spare_trial
 
-.PHONY: spare-trial
-spare-trial: | $(TOP_WORK)/final.odb
+.PHONY: spare-trial spare-trial-slice
+# The routed level is taken as it stands, and never rebuilt from here.
+spare-trial:
+	test -s $(TOP_WORK)/final.odb
 	mkdir -p $(TOP_TRIAL)
 	cp $(TOP_WORK)/final.odb $(TOP_TRIAL)/6_final.odb
 	cp $(TOP_WORK)/final.sdc $(TOP_TRIAL)/6_final.sdc
@@ -327,3 +331,13 @@ spare-trial: | $(TOP_WORK)/final.odb
 		SPARE_TRIAL_RESULTS=$(TOP_TRIAL) RUN_LOG_NAME_STEM=spare_trial run RUN_SCRIPT=flow/common/spare_trial.tcl
 	test -s $(TOP_TRIAL)/spare_trial.odb
 	SPARES_USED=$(TOP_TRIAL)/spares_used.txt DB=$(TOP_TRIAL)/spare_trial.odb $(CHECKS_OPENROAD) scripts/check_spares.tcl
+
+spare-trial-slice:
+	test -s $(SLICE_WORK)/final.odb
+	mkdir -p $(SLICE_TRIAL)
+	cp $(SLICE_WORK)/final.odb $(SLICE_TRIAL)/6_final.odb
+	cp $(SLICE_WORK)/final.sdc $(SLICE_TRIAL)/6_final.sdc
+	$(SLICE) FLOW_VARIANT=spare_trial SPARE_TRIAL_OUTPUT=evt_valid SPARE_TRIAL_HOLD=$(SPARE_TRIAL_HOLD) \
+		SPARE_TRIAL_RESULTS=$(SLICE_TRIAL) RUN_LOG_NAME_STEM=spare_trial run RUN_SCRIPT=flow/common/spare_trial.tcl
+	test -s $(SLICE_TRIAL)/spare_trial.odb
+	SPARES_USED=$(SLICE_TRIAL)/spares_used.txt DB=$(SLICE_TRIAL)/spare_trial.odb $(CHECKS_OPENROAD) scripts/check_spares.tcl

@@ -92,6 +92,11 @@ foreach net $touched {
 foreach inst [list $inverter $nor] {
     $inst setDoNotTouch 1
 }
+foreach net $touched {
+    if {[string match spare_g* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
 puts "spare trial: [llength [lsort -unique $touched]] nets rerouted"
 
 # The fill stays, since it is part of the base layers, and the router works around it.
