@@ -622,12 +622,12 @@ table give the tool's lines, the diagnosis and what followed.
      - 389.4 x 243.8 um
    * - ``spare-trial-1``
      - both levels with the spare stage
-     - slice global route (then its final database), top global route against release 1.2's slice views
-     - slice +0.13, top +0.24 after repair at global route
+     - slice final database, views, sign-off (FAIL on the tie nets' names, fixed) and metal-only trial; top global route against release 1.2's slice views
+     - slice +3.4 after its ECO stage; top +0.24 after repair at global route
      - 0.0
-     - slice +6.0, top +5.0 after repair at global route
+     - slice +6.0; top +5.0 after repair at global route
      - none at either level
-     - not run at global route
+     - slice 0; metal-only trial 0
      - 612 spare cells in the slice, 731 at the top
      - 140.7 x 117.9 um, 389.4 x 243.8 um
    * - ``ci-14``

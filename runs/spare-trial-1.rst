@@ -2,7 +2,7 @@ spare-trial-1
 =============
 
 The first build of both levels with the spare stage, at commit c0c8fc4's flow (the groups of 17
-cells), in the working build folder: the slice to its final database and views, and the top through
+cells), in the working build folder: the slice to its final database, views and sign-off, and the top through
 global routing against the committed views of release 1.2's slice. Its purpose was to judge the
 spare plan at placement and global routing before the release run, on 6 threads for the slice and 8
 for the top.
@@ -80,8 +80,59 @@ The spares cost no measurable routing resource. The top's setup after repair sta
 in ``top-run-6``, at the repair's own target of 0 ps margin, so the ECO stage's setup margin of 3 ps
 decides it after routing, as in the earlier releases.
 
+Slice to its final database
+---------------------------
+
+The slice's detailed route ended clean in 30 min on 15.7 GB, and its ECO stage took two rounds, as
+in ``slice-run-8``::
+
+    eco before: setup -31.7 ps, hold -3.0 ps, setup TNS -551.4 ps, 13 slew, 0 capacitance
+    eco after round 1: setup -1.5 ps, hold 4.3 ps, setup TNS -1.6 ps, 0 slew, 0 capacitance
+    eco after round 2: setup 3.4 ps, hold 6.0 ps, setup TNS 0.0 ps, 0 slew, 0 capacitance
+
+Against ``slice-run-8`` (+3.8 ps and +6.2 ps) the slice with its spares ends 0.4 ps shorter on setup
+and 0.2 ps on hold. Its views were committed (d0019f3), and the spare check passed on the final
+database with 612 cells, worst distance 44.9 um and 95th percentile 19.1 um.
+
+Sign-off of the slice
+---------------------
+
+``signoff run signoff/lsq_slice.toml`` on this database gave SIGNOFF FAIL. Setup and hold at both
+corners (+3.4 ps, 0.0 ps against the bars), routing, DRC, LVS, coverage, mutants and the rest passed,
+but every check that reads the written netlist stopped in Yosys::
+
+    ERROR: Cannot add cell `\spare_g000_tie_0' because a signal with the same name was already created
+
+and the extraction left the 144 tie nets without parasitics. Each tie net had the name of its tie
+cell, which a Verilog netlist cannot hold. The stage now names the nets ``spare_gNNN_low_k``
+(d8ec0c0). With the nets renamed on the same database, parasitics, gatesim (24 items), equiv, rtl,
+structure, crossings, power and IR passed. The record check failed only because
+``bench_counted_throughput`` is not yet in ``runs/signoff.csv`` and power had not been measured.
+
+Metal-only trial on the slice
+-----------------------------
+
+The trial stage ran on a copy of the final slice (``make spare-trial-slice`` in its final form):
+``evt_valid`` held low while ``test_mode`` is high, with the inverter and the NOR gate of the
+nearest group::
+
+    spare trial: evt_valid from net430 through output431, held by net287
+    spare trial: group spare_g021, 19.1 um from the port buffer
+    spare trial: 6 nets rerouted
+    spare trial: the router left 0 violations
+    spare trial: 1087 s
+
+The spare check with the two used spares listed passed its used item, but found the two tie nets
+that the trial had freed left without dont_touch. The stage now holds them again, and was not run
+again. Sign-off's frozen check, with the tie nets renamed in both databases, passed::
+
+    pass base_layers: 0 changes
+    pass pins: 0 changes
+    pass outline: 0 changes
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=6
+
 What was not run
 ----------------
 
 The top was not routed in detail, since the release run builds it against the new slice views. The
-metal-only trial waits for that run's routed top.
+metal-only trial on the top waits for that run's routed top.
