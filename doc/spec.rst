@@ -1111,31 +1111,34 @@ channels, which no group may enter.
      - run
    * - groups (grid and dense)
      - 36 (25 and 11)
-     - 43 (36 and 7)
-     - spare stage on the global placement of ``spare-trial-1``
+     - 45 (38 and 7)
+     - spare stage on the global placement of ``release-7``
    * - cells, tie cells included
      - 612
-     - 731
+     - 765
      -
    * - share of the level's logic cells
      - 1.88% of 32,587
-     - 2.09% of 34,935
+     - 2.19% of 34,941
      -
    * - worst distance, limit
      - 45.9 um, at most 50 um
-     - 36.1 um, at most 40 um
+     - 27.0 um, at most 40 um
      -
    * - 95th percentile distance, limit
      - 19.4 um, at most 22 um
-     - 20.4 um, at most 22 um
+     - 20.5 um, at most 22 um
      -
 
 The spares add about 70 um2 of cells to the slice, 0.4 points of its
-utilization on the 16,593 um2 outline, and about 83 um2 to the spine. They are
+utilization on the 16,593 um2 outline, and about 87 um2 to the spine. They are
 the one class of cells that serves no function of the design, so the cell
 tables count them apart. The logic cells that the distances count include the
 tree's and repair's buffers once they are placed, so the share falls as those
-are added. The
+are added. The spine's 2.19% at global placement is above the plan's 2% by
+two groups, which the new slice views' placement added against the 43 of
+``spare-trial-1``. Against the 39,538 logic cells of that trial's global route,
+after the tree and the hold repair, 765 cells would be 1.93%. The
 project's spare check (``make check-spares``) counts each level's spares by
 kind, finds every input tied and every output unloaded, and holds the
 distances to the limits above.
@@ -1152,7 +1155,7 @@ each of them connected and every other spare to the rules above.
 These need the base layers, because metal alone cannot make them:
 
 - a change of the size of the counter ECO, whose 859 added cells and 72
-  flip-flops exceed the spine's 559 spare gates and flip-flops;
+  flip-flops exceed the spine's 585 spare gates and flip-flops;
 - a fix whose timing closes only with a resized or moved cell, as the counter
   ECO's did with 10 resizes and 2 moves, unless a spare buffer can take over
   the load;
@@ -1754,8 +1757,10 @@ Releases
 
 ``make signoff`` builds and signs off the current design from its RTL, and
 ``make handoff`` builds the hand-off views from its databases. Release 2.0, a
-base-layer revision built whole in this way, is in progress and has not been
-built or signed off yet. Release 1.2 is the last signed-off release.
+base-layer revision built whole in this way, holds the counters in its RTL and
+spare cells in both levels. It is in progress: its release run ``release-7``
+started at commit d8ec0c0 and has not ended, so it is not signed off. Release
+1.2 is the last signed-off release.
 
 Release 1.2 is release 1.1 with ``OPERATIONS`` and ``CYCLES`` added as an ECO
 on release 1.1's routed top, so that the slices, their views, every port and

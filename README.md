@@ -22,7 +22,7 @@ the same run.
 
 **Release 2.0 is in progress and is not signed off.** It is a base-layer revision built whole from
 its RTL: the counters `OPERATIONS` and `CYCLES` are part of the RTL and the bench, and both levels
-carry spare-cell groups (36 in the slice, 43 in the spine) for later fixes in metal only, as the
+carry spare-cell groups (36 in the slice, 45 in the spine) for later fixes in metal only, as the
 specification's section Spare cells plans them. On main the function checks pass (lock, design and
 bench of the top with `bench_counted_throughput` 2.733), and both levels route globally without
 overflow with the spares in place (`spare-trial-1`). The release run, which `make signoff` makes from
@@ -53,7 +53,7 @@ memories' typical-only views, so timing, power and IR figures are estimates.
 | line and branch coverage | 90% | 100% and 100% at both levels | `release-5` |
 | scan shift through every chain | every chain | 40 of 40 chains deliver on the final netlists of both levels; no control output is unknown after either reset | `release-6` |
 | mutants | sign-off's bar | passed at both levels | `release-6` |
-| spare cells | about 1.5 to 2% of each level's logic cells, every logic cell within reach | release 2.0's plan: slice 612 cells (1.88%), worst 45.9 um and 95th percentile 19.4 um to a group; spine 731 cells (2.09%), 36.1 um and 20.4 um | `spare-trial-1`, at global placement |
+| spare cells | about 1.5 to 2% of each level's logic cells, every logic cell within reach | release 2.0's plan: slice 612 cells (1.88%), worst 45.9 um and 95th percentile 19.4 um to a group; spine 765 cells (2.19%), 27.0 um and 20.5 um | `release-7`, at global placement |
 | release run, from an empty build folder | within six hours | not met by release 1.2 on this machine (4 h 50 min to the top's database, then 1 h 44 min of ECO stage) | `release-6` |
 
 The cell count is well over the requirement's estimate. The specification's sections on sizes give
