@@ -640,3 +640,13 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - not counted
      - not measured
+   * - ``ci-15``
+     - both levels, release 2.0's flow
+     - the landing checks on a fresh clone of commit 3968ec7 (12 passed in 891 s, beside the release run)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not counted
+     - not measured
