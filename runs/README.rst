@@ -650,3 +650,13 @@ table give the tool's lines, the diagnosis and what followed.
      - not run
      - not counted
      - not measured
+   * - ``release-7``
+     - both levels, release 2.0's run (in progress)
+     - slice final database and views (equal to the committed ones); top global route, its detailed route under way
+     - slice +3.4 after its ECO stage; top +1.1 after repair at global route
+     - 0.0
+     - slice +6.0; top +5.1 after repair at global route
+     - none at either level
+     - slice 0; top not yet routed
+     - slice 38,462 with 612 spares; top 765 spares
+     - 140.7 x 117.9 um, 389.4 x 243.8 um

@@ -23,11 +23,14 @@ the same run.
 **Release 2.0 is in progress and is not signed off.** It is a base-layer revision built whole from
 its RTL: the counters `OPERATIONS` and `CYCLES` are part of the RTL and the bench, and both levels
 carry spare-cell groups (36 in the slice, 45 in the spine) for later fixes in metal only, as the
-specification's section Spare cells plans them. On main the function checks pass (lock, design and
-bench of the top with `bench_counted_throughput` 2.733), and both levels route globally without
-overflow with the spares in place (`spare-trial-1`). The release run, which `make signoff` makes from
-a clean checkout and an empty build folder, has not been made, nor the metal-only trial on its routed
-top. The last signed-off release is 1.2, and the table below gives its figures.
+specification's section Spare cells plans them and its review (SP-1 to SP-8) corrected them. Its
+release run `release-7` started at commit d8ec0c0 from a clean checkout and an empty build folder
+and has not ended: the slice is final (setup +3.4 ps and hold +6.0 ps after its ECO stage, views equal
+to the committed ones), and the top had routed globally without overflow (+1.1 ps, +5.1 ps) and was
+in its detailed route. Neither level has been signed off in this run. On the slice of `spare-trial-1`,
+every sign-off check passed once the tie nets were renamed, and the metal-only trial on that slice
+kept every base layer in sign-off's frozen check. The trial on the routed top waits for the run. CI
+passes (`ci-15`). The last signed-off release is 1.2, and the table below gives its figures.
 
 `signoff`, the installed sign-off command, alone decides SIGNOFF PASS. Every figure rests on the
 memories' typical-only views, so timing, power and IR figures are estimates.
@@ -65,7 +68,7 @@ removed to move it. It stands in `signoff/pending` with its figure and cause.
 
 | release | commit | built by | state |
 |---|---|---|---|
-| 2.0 | main, not yet built | `make signoff` | in progress: counters in the RTL, spare cells in both levels |
+| 2.0 | d8ec0c0 (run `release-7`, not ended) | `make signoff` | in progress: counters in the RTL, spare cells in both levels |
 | 1.2 | bd40c92 (run `release-6`); build it from 584a9e4 | `make release` in that commit | signed off: release 1.1 with the counter ECO on its routed top |
 | 1.1 | 0590e1f (run `release-5`) | `make signoff` in that commit | signed off |
 | 1.0 | 57903f6 (run `release-3`) | `make signoff` in that commit | not signed off: a short and a spacing fault to VSS at the spine's strap via stacks |
