@@ -360,8 +360,9 @@ flush is accepted, and the array discards those it samples until then, as set
 out in section Block commands of *Estella-LSQ interface*. With prediction off
 (``CTRL.PRED_EN`` = 0) a block whose own late store violates one of its loads
 can repeat the violation on every new dispatch. Forward progress then rests
-on the array, which must offer that block's stores before its loads when it
-dispatches the block again.
+on the array, which must, on a later dispatch of that block, offer the block's
+loads only after the block's stores-arrived event, which is sent once every
+store of the block has been written into its slice and checked.
 
 L2
 ==

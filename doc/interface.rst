@@ -434,7 +434,8 @@ or from one store is accepted at edge n and answered with ``rsp{p}_valid``
 high in the cycle after edge n+7, from every slice alike. The specification's
 limit is 11 cycles. A load that needs bytes from more than one older store
 passes once more through the slice's arrival stage for each further store, and
-a load that misses waits for its line. With cache-hit loads spread at random
+a load that misses waits for its line. A load whose bytes all come from older
+stores sends no line read, whether or not its line is in the bank. With cache-hit loads spread at random
 over the four slices and offered on all four ports in every cycle, the design
 sustains at least 2.4 loads a cycle.
 
@@ -464,8 +465,8 @@ is reported even when the load's bytes came from a store younger than the
 arriving one and its value is correct. With ``CTRL.PRED_EN`` cleared every load
 is predicted independent, and violations still train the predictor. A block
 whose own late store violates one of its loads then violates again on every
-new dispatch, unless the array orders the block's stores first, as required in
-`Rules on the environment`_.
+new dispatch, unless the array offers the block's loads only after its
+stores-arrived event, as required in `Rules on the environment`_.
 
 Block commands
 ==============
@@ -489,7 +490,9 @@ both high.
      - commit
      - Legal only for the head, only after its stores-arrived event, once per
        dispatch, and only after every load of the block has been answered.
-       The block's stores are drained to the bank and L2 in LSID order.
+       A commit accepted at the edge that drives the head's stores-arrived
+       event is taken. The block's stores are drained to the bank and L2 in
+       LSID order.
    * - 2
      - flush
      - Removes the named block and every younger block in flight. The named
@@ -516,7 +519,8 @@ is never held for any other reason.
 
 After a core reset no block is in flight and the head and the tail are slot 0.
 A committed block stays in flight and remains the head until its committed
-event. The slot is then free, and the next block becomes the head.
+event. The slot is then free, and the head moves to the next slot, whether or
+not a block is in flight there.
 
 After a flush accepted at edge t, no response, event or L2 write of a flushed
 block is driven at a port from edge t+2 on. The last of them may be driven at
@@ -556,8 +560,9 @@ Block events
      - the block to flush
      - when an operation arrives at a slice whose queue is full
 
-A block without stores receives its stores-arrived event a few cycles after its
-dispatch, and its committed event within 8 cycles of its commit. The
+A block without stores has its stores-arrived event driven at edge d+3 after
+its dispatch is accepted at edge d, or later when events of higher priority are
+due, and its committed event within 8 cycles of its commit. The
 committed event of a block always follows its stores-arrived event.
 
 When several events are due in one cycle, a violation or overflow is sent
@@ -748,7 +753,9 @@ either setting.
 ``OPERATIONS`` grows at each ``clk`` edge e by the number of request ports
 that accepted an operation at edge e-2, from 0 to 4. Operations that the spine
 drops, because their slot is not in flight, count like any other. ``CYCLES`` grows by one at
-every ``clk`` edge at which the core domain is out of reset.
+every ``clk`` edge at which the core domain is out of reset. A read accepted at
+edge R returns in ``COMMITS``, ``VIOLATIONS`` and ``OVERFLOWS`` the events
+driven up to edge R-2, and in ``FLUSHES`` the flushes accepted up to edge R-3.
 
 A ``CMD`` write acts exactly once in the core. When it is accepted at edge A,
 which is both an ``axi_clk`` and a ``clk`` edge, a counter clear acts at
@@ -798,8 +805,8 @@ AXI handshake
 The slave takes the write address and the write data together.
 ``s_axi_awready`` and ``s_axi_wready`` are one registered signal. It is high
 for one cycle after an edge at which ``s_axi_awvalid`` and ``s_axi_wvalid``
-were both high, the AXI domain was out of reset and no write response was
-waiting, so a write offered with both valids at edge t is accepted at edge
+were both high, ``s_axi_awready`` and ``s_axi_bvalid`` were low, and the AXI
+domain was out of reset, so a write offered with both valids at edge t is accepted at edge
 t+1. ``s_axi_bvalid`` is high from edge t+2 until ``s_axi_bready`` takes it.
 
 ``s_axi_arready`` is a register, high whenever the AXI domain is out of reset
@@ -1030,8 +1037,12 @@ the flush was accepted at edge t.
 With ``CTRL.PRED_EN`` at 0 the design does not ensure forward progress for a
 block whose own late store violates one of its loads, because the violation
 repeats on every new dispatch. After such a block has been flushed for a
-violation, the array must, on a later dispatch of it, offer every store of the
-block before any of its loads, so that the block can commit.
+violation, the array must, on a later dispatch of it, offer the block's loads
+only after the block's stores-arrived event, which is sent once every store of
+the block has been written into its slice and checked, so that the block can
+commit. Offering the stores first is not enough: a store waiting in a busy
+port's ingress queue can reach its slice after a load accepted later on
+another port.
 
 L2 serves its request channel in order and answers every read with eight beats.
 After a core reset ends, the next core reset may begin only after L2 has
