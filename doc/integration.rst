@@ -407,8 +407,8 @@ differs from the one that the last sign-off run judged.
    * - pin order and budgets
      - the slice's pin order and port budgets, shared by all four copies
    * - reports
-     - flat timing across both levels (setup at SS, hold at FF, in ``func``
-       and ``shift``) and the static IR drop of each level
+     - flat timing across both levels (setup and hold at SS, hold at FF, in
+       ``func`` and ``shift``) and the static IR drop of each level
 
 Release 1.2 is handed off from commit 584a9e4, where ``make handoff`` writes
 release 1.1's views into ``build/handoff`` and the top of the counter ECO, with

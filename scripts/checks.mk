@@ -16,6 +16,7 @@ FLAT_TOP_SPEF ?= build/flow/lsq_top/final.spef
 
 .PHONY: check-reset-x check-flat-timing check-flat-timing-placed checks-placed-netlists check-scan-shift check-layout \
 	check-cases-reset_x_missing_reset check-cases-flat_timing_short_period check-cases-flat_timing_unannotated_net \
+	check-cases-flat_timing_hold_uncertainty \
 	check-cases-scan_shift_broken_chain check-cases-slvt_share \
 	check-scan-inputs check-cases-scan_inputs_functional_load \
 	check-spares check-cases-spares_output_loaded check-cases-spares_floating_input
@@ -65,6 +66,18 @@ check-cases-flat_timing_short_period: checks-placed-netlists
 		$(CHECKS_PLACED) $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS)/case_flat_timing.log 2>&1; \
 		status=$$?; grep -E '^(FAIL|PASS|worst)' $(CHECKS)/case_flat_timing.log; \
 		test $$status -ne 0 && grep -q '^FAIL flat timing: setup slack' $(CHECKS)/case_flat_timing.log
+
+# a hold uncertainty of 400 ps must fail hold in the SS session, which judges setup and hold
+check-cases-flat_timing_hold_uncertainty: checks-placed-netlists
+	mkdir -p $(CHECKS)/cases
+	sed -f tests/cases/flat_timing_hold_uncertainty/raise_hold.sed constraints/lsq_top.func.sdc \
+		> $(CHECKS)/cases/flat_timing_hold_uncertainty.sdc
+	grep -q -- '^set_clock_uncertainty -hold 400 ' $(CHECKS)/cases/flat_timing_hold_uncertainty.sdc
+	CORNER=SS SDC=$(CHECKS)/cases/flat_timing_hold_uncertainty.sdc OUT=$(CHECKS)/cases/flat_timing_hold_uncertainty.txt \
+		$(CHECKS_PLACED) $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS)/case_flat_timing_hold.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|PASS|worst)' $(CHECKS)/case_flat_timing_hold.log; \
+		test $$status -ne 0 && grep -q '^FAIL flat timing: hold slack -[0-9.]* ps at SS$$' \
+			$(CHECKS)/case_flat_timing_hold.log && ! grep -q '^FAIL flat timing: setup' $(CHECKS)/case_flat_timing_hold.log
 
 # the top input s_axi_araddr[2] without its extracted net must fail as the one unannotated driver with loads
 check-cases-flat_timing_unannotated_net:

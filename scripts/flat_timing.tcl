@@ -143,8 +143,9 @@ if {$with_spef} {
 }
 
 # checks
-# Setup is judged at SS and hold at FF. The boundary paths of each copy are those through its functional
-# data pins, so the clock, test and scan pins are left out.
+# The requirements time the core clock at SS for setup and hold, and at FF for hold as well, so the SS
+# session judges both checks and the FF session hold. The boundary paths of each copy are those through its
+# functional data pins, so the clock, test and scan pins are left out.
 proc boundary_pins {slice direction} {
     set pins {}
     foreach pin [get_pins -filter "direction == $direction" $slice/*] {
@@ -155,12 +156,9 @@ proc boundary_pins {slice direction} {
     return $pins
 }
 
-set check [expr {$corner eq "SS" ? "max" : "min"}]
-set kind [expr {$corner eq "SS" ? "setup" : "hold"}]
-set worst [worst_slack -$check]
-set total [total_negative_slack -$check]
+set kinds [expr {$corner eq "SS" ? {setup hold} : {hold}}]
 set lines {}
-lappend lines "flat timing, mode $mode, corner $corner ($kind)"
+lappend lines "flat timing, mode $mode, corner $corner ([join $kinds { and }])"
 lappend lines "netlists: $top_netlist, $slice_netlist"
 lappend lines "parasitics: [expr {$with_spef ? "$top_spef, $slice_spef" : "none, wires ideal"}]"
 lappend lines "constraints: $sdc"
@@ -168,31 +166,46 @@ if {$with_spef} {
     lappend lines $annotation_counts
 }
 lappend lines "clocks: [expr {$tree > 0 ? "propagated, $tree tree buffers" : "ideal, no clock tree"}]"
-lappend lines [format "worst %s slack: %.1f ps" $kind $worst]
-lappend lines [format "total negative %s slack: %.1f ps" $kind $total]
-set path [lindex [find_timing_paths -path_delay $check -sort_by_slack -group_path_count 1] 0]
-if {$path ne ""} {
-    lappend lines "worst $kind path: [get_full_name [get_property $path startpoint]] to\
-        [get_full_name [get_property $path endpoint]]"
-}
 
-set unconstrained 0
 set report [file rootname $out]_paths.rpt
-report_checks -path_delay $check -sort_by_slack -group_path_count 10 -format full_clock_expanded \
-    -fields {fanout cap slew} -digits 1 > $report
-foreach slice $slices {
-    foreach {direction pins} [list "spine to slice" [boundary_pins $slice input] \
-            "slice to spine" [boundary_pins $slice output]] {
-        set paths [find_timing_paths -path_delay $check -through $pins -sort_by_slack -group_path_count 1]
-        if {[llength $paths] == 0} {
-            lappend lines "$slice $direction: no constrained path"
-            incr unconstrained
-            continue
+file mkdir [file dirname $out]
+close [open $report w]
+set unconstrained 0
+set failures {}
+foreach kind $kinds {
+    set check [dict get {setup max hold min} $kind]
+    set worst [worst_slack -$check]
+    set total [total_negative_slack -$check]
+    lappend lines [format "worst %s slack: %.1f ps" $kind $worst]
+    lappend lines [format "total negative %s slack: %.1f ps" $kind $total]
+    set path [lindex [find_timing_paths -path_delay $check -sort_by_slack -group_path_count 1] 0]
+    if {$path ne ""} {
+        lappend lines "worst $kind path: [get_full_name [get_property $path startpoint]] to\
+            [get_full_name [get_property $path endpoint]]"
+    }
+    set channel [open $report a]
+    puts $channel "# $kind at $corner in $mode: the ten worst paths, then the worst through each slice boundary"
+    close $channel
+    report_checks -path_delay $check -sort_by_slack -group_path_count 10 -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 1 >> $report
+    foreach slice $slices {
+        foreach {direction pins} [list "spine to slice" [boundary_pins $slice input] \
+                "slice to spine" [boundary_pins $slice output]] {
+            set paths [find_timing_paths -path_delay $check -through $pins -sort_by_slack -group_path_count 1]
+            if {[llength $paths] == 0} {
+                lappend lines "$slice $direction ($kind): no constrained path"
+                incr unconstrained
+                continue
+            }
+            set path [lindex $paths 0]
+            lappend lines [format "%s %s (%s): %.1f ps, %s to %s" $slice $direction $kind \
+                [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+            report_checks -path_delay $check -through $pins -format full_clock_expanded -digits 1 >> $report
         }
-        set path [lindex $paths 0]
-        lappend lines [format "%s %s: %.1f ps, %s to %s" $slice $direction [get_property $path slack] \
-            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-        report_checks -path_delay $check -through $pins -format full_clock_expanded -digits 1 >> $report
+    }
+    if {$worst < 0} {
+        lappend failures [format "%s slack %.1f ps at %s" $kind $worst $corner]
     }
 }
 
@@ -203,15 +216,18 @@ close $channel
 puts [join $lines "\n"]
 puts "paths: $report"
 if {[llength $wired] > 0} {
-    stop "unannotated drivers with loads: [llength $wired] ([join [lrange $wired 0 4] {, }])"
+    lappend failures "unannotated drivers with loads: [llength $wired] ([join [lrange $wired 0 4] {, }])"
 }
 if {[llength $partial] > 0} {
-    stop "partially annotated drivers: [llength $partial] ([join [lrange $partial 0 4] {, }])"
-}
-if {$worst < 0} {
-    stop [format "%s slack %.1f ps at %s" $kind $worst $corner]
+    lappend failures "partially annotated drivers: [llength $partial] ([join [lrange $partial 0 4] {, }])"
 }
 if {$unconstrained > 0} {
-    stop "$unconstrained slice boundaries without a constrained path"
+    lappend failures "$unconstrained slice boundaries without a constrained path"
 }
-puts "PASS flat timing: $kind at $corner in $mode"
+if {[llength $failures] > 0} {
+    foreach failure $failures {
+        puts "FAIL flat timing: $failure"
+    }
+    exit 1
+}
+puts "PASS flat timing: [join $kinds { and }] at $corner in $mode"
