@@ -1758,8 +1758,8 @@ Releases
 ``make signoff`` builds and signs off the current design from its RTL, and
 ``make handoff`` builds the hand-off views from its databases. Release 2.0, a
 base-layer revision built whole in this way, holds the counters in its RTL and
-spare cells in both levels. It is in progress: its release run ``release-7``
-started at commit d8ec0c0 and has not ended, so it is not signed off. Release
+spare cells in both levels. It is in progress: its release run ``release-8``
+started at commit 725fd7b and has not ended, so it is not signed off. Release
 1.2 is the last signed-off release.
 
 Release 1.2 is release 1.1 with ``OPERATIONS`` and ``CYCLES`` added as an ECO

@@ -651,8 +651,8 @@ table give the tool's lines, the diagnosis and what followed.
      - not counted
      - not measured
    * - ``release-7``
-     - both levels, release 2.0's run (in progress)
-     - slice final database and views (equal to the committed ones); top global route, its detailed route under way
+     - both levels, release 2.0's run (ended unfinished: its build folder was lost with the machine)
+     - slice final database and views (equal to the committed ones); top global route
      - slice +3.4 after its ECO stage; top +1.1 after repair at global route
      - 0.0
      - slice +6.0; top +5.1 after repair at global route
@@ -660,3 +660,23 @@ table give the tool's lines, the diagnosis and what followed.
      - slice 0; top not yet routed
      - slice 38,462 with 612 spares; top 765 spares
      - 140.7 x 117.9 um, 389.4 x 243.8 um
+   * - ``release-8``
+     - both levels, release 2.0's run on commit 725fd7b (in progress)
+     - slice final database and views (equal to the committed ones, figures equal to ``release-7``); top global route, its detailed route under way
+     - slice +3.4 after its ECO stage; top +1.1 after repair at global route
+     - 0.0
+     - slice +6.0; top +5.1 after repair at global route
+     - none at either level
+     - slice 0; top not yet routed
+     - slice 612 spares; top 765 spares
+     - 140.7 x 117.9 um, 389.4 x 243.8 um
+   * - ``flat-grt-1``
+     - both, flat, hold at SS judged too
+     - ``release-8``'s final slice with the top at global route (placer's estimate for the top), every loaded driver annotated
+     - +3.4 in ``func``
+     - 0.0
+     - at SS +5.7 in ``func``, +6.9 in ``shift``; at FF +4.3 and +5.4
+     - not run
+     - not run
+     - not counted
+     - 389.4 x 243.8 um

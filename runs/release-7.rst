@@ -44,8 +44,17 @@ The tree step added 2,363 hold buffers, and global routing ended without overflo
 
 The top's detailed route started at 02:40, once the slice's final database was written.
 
-Not yet run
------------
+End of the run
+--------------
+
+The run ended there. The next working session started on a machine without the run's build folder,
+so the run could not go on at its commit, and nothing after the top's global route was made. The
+release run starts again as ``release-8``, on commit 725fd7b, whose flow, constraints and RTL are
+those of d8ec0c0 (the commits between them change the metal-only trial's make targets, the
+documents and the run records).
+
+Not run
+-------
 
 The top's detailed route, final stage and ECO stage, both sign-offs (with ``--record`` and with
 ``--release``), flat timing, scan shift, scan inputs, layout, spare, reset and counter wrap checks,

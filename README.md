@@ -24,13 +24,17 @@ the same run.
 its RTL: the counters `OPERATIONS` and `CYCLES` are part of the RTL and the bench, and both levels
 carry spare-cell groups (36 in the slice, 45 in the spine) for later fixes in metal only, as the
 specification's section Spare cells plans them and its review (SP-1 to SP-8) corrected them. Its
-release run `release-7` started at commit d8ec0c0 from a clean checkout and an empty build folder
-and has not ended: the slice is final (setup +3.4 ps and hold +6.0 ps after its ECO stage, views equal
-to the committed ones), and the top had routed globally without overflow (+1.1 ps, +5.1 ps) and was
-in its detailed route. Neither level has been signed off in this run. On the slice of `spare-trial-1`,
-every sign-off check passed once the tie nets were renamed, and the metal-only trial on that slice
-kept every base layer in sign-off's frozen check. The trial on the routed top waits for the run. CI
-passes (`ci-15`). The last signed-off release is 1.2, and the table below gives its figures.
+first release run, `release-7` (commit d8ec0c0), ended unfinished when its build folder was lost with
+the machine. The release run `release-8` started at commit 725fd7b, whose flow, constraints and RTL are
+d8ec0c0's, from a clean checkout and an empty build folder and has not ended: the slice is final
+(setup +3.4 ps and hold +6.0 ps after its ECO stage, views equal to the committed ones), and the top
+had routed globally without overflow (+1.1 ps, +5.1 ps) and was in its detailed route. Neither level
+has been signed off in this run. Flat timing now judges hold at SS as well as at FF; on the final
+slice with the top at global routing (`flat-grt-1`, the top's parasitics estimated) it passes in every
+mode and corner, hold at SS +5.7 ps, but it has not yet run on the final databases of both levels. On
+the slice of `spare-trial-1`, every sign-off check passed once the tie nets were renamed, and the
+metal-only trial on that slice kept every base layer in sign-off's frozen check. The trial on the
+routed top waits for the run. CI passes (`ci-15`). The last signed-off release is 1.2, and the table below gives its figures.
 
 `signoff`, the installed sign-off command, alone decides SIGNOFF PASS. Every figure rests on the
 memories' typical-only views, so timing, power and IR figures are estimates.
@@ -39,6 +43,7 @@ memories' typical-only views, so timing, power and IR figures are estimates.
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | slice +3.8 ps, ECO top +5.0 ps in sign-off; flat +3.8 ps in `func` and +5,227.1 ps in `shift` | `release-6` |
 | hold at FF | 0 ps | slice +6.2 ps, ECO top +8.0 ps in sign-off; flat +1.1 ps in `func` and `shift` | `release-6` |
+| hold at SS | 0 ps | at least slice +6.2 ps and ECO top +8.0 ps in sign-off (its worst hold over every corner); flat not judged at SS in release 1.2; release 2.0's estimate with the top at global routing +5.7 ps in `func`, +6.9 ps in `shift` | `release-6`, `flat-grt-1` |
 | rate from `OPERATIONS` and `CYCLES` over AXI4-Lite | at least 2.4 a cycle | 2.733 (bench's own count 2.734) | bench `test=workload` |
 | clock slew at TT, port-register skew | 60 ps, 55.6 ps | slice 38.3 ps and 20.2 ps; ECO top 53.4 ps, release 1.1's top 43.5 ps and 42.4 ps | `release-6`, `release-5` |
 | load throughput, random cache hits on four ports | at least 2.4 a cycle | 2.734 | bench `test=workload` |
@@ -68,7 +73,7 @@ removed to move it. It stands in `signoff/pending` with its figure and cause.
 
 | release | commit | built by | state |
 |---|---|---|---|
-| 2.0 | d8ec0c0 (run `release-7`, not ended) | `make signoff` | in progress: counters in the RTL, spare cells in both levels |
+| 2.0 | 725fd7b (run `release-8`, not ended; `release-7` at d8ec0c0 ended unfinished) | `make signoff` | in progress: counters in the RTL, spare cells in both levels |
 | 1.2 | bd40c92 (run `release-6`); build it from 584a9e4 | `make release` in that commit | signed off: release 1.1 with the counter ECO on its routed top |
 | 1.1 | 0590e1f (run `release-5`) | `make signoff` in that commit | signed off |
 | 1.0 | 57903f6 (run `release-3`) | `make signoff` in that commit | not signed off: a short and a spacing fault to VSS at the spine's strap via stacks |
