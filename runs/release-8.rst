@@ -24,13 +24,36 @@ Every figure equals ``release-7``'s::
 Its four views are byte for byte the committed ``views/``, so the top of this run is built against
 the slice that this run made.
 
+Slice sign-off
+--------------
+
+``signoff run signoff/lsq_slice.toml --out build/signoff/slice_r8 -j 3`` ran on the final slice from
+12:17 to 12:56, beside the top's route, without ``--record``: 29 checks passed and only ``record``
+failed, because ``runs/signoff.csv`` does not yet hold ``bench_counted_throughput`` (2.733)::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_counted_throughput
+    SIGNOFF FAIL lsq_slice (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+
+Its slack by mode and corner, from its report::
+
+    setup_slack_func_SS_ns 0.003432   hold_slack_func_SS_ns 0.01541
+    setup_slack_func_TT_ns 0.128882   hold_slack_func_TT_ns 0.012458
+    setup_slack_func_FF_ns 0.190369   hold_slack_func_FF_ns 0.006028
+    (shift: setup +3,133.2 ps at SS; hold equal to func at each corner)
+    clock_skew_ns 0.0489  port_skew_ns 0.0220  clock_slew_ps 41.957
+
+The slice's hold at SS is +15.4 ps in sign-off, against +6.0 ps at FF.
+
 Top
 ---
 
 The top reached global routing at 08:54, with the figures of ``release-7`` (45 spare groups, 765
 cells; +1.1 ps setup and +5.1 ps hold after repair, no overflow), and waited there for the slice's
 final database, since the two routers need more memory together than the machine has. Its detailed
-route started at 10:55.
+route started at 10:55 and ended at 12:26 (1 h 31 min, peak 41.8 GB). The ECO stage started from
+its final database with setup at -26.8 ps and hold at -12.0 ps against the slices' models, replaced
+41 slow drivers and rerouted 591 nets in its first round.
 
 Flat timing ahead of the top's route
 ------------------------------------
@@ -42,6 +65,6 @@ slice-to-spine hold at SS +15.1 ps at the worst copy.
 Not yet run
 -----------
 
-The top's detailed route, final stage and ECO stage, both sign-offs (with ``--record`` and with
-``--release``), flat timing on the final databases, scan shift, scan inputs, layout, spare, reset and
+The top's final stage and ECO stage, the slice's sign-off with ``--record`` and with ``--release``,
+the top's sign-offs, flat timing on the final databases, scan shift, scan inputs, layout, spare, reset and
 counter wrap checks, ``make handoff`` and the pictures.

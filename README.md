@@ -43,7 +43,7 @@ memories' typical-only views, so timing, power and IR figures are estimates.
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | slice +3.8 ps, ECO top +5.0 ps in sign-off; flat +3.8 ps in `func` and +5,227.1 ps in `shift` | `release-6` |
 | hold at FF | 0 ps | slice +6.2 ps, ECO top +8.0 ps in sign-off; flat +1.1 ps in `func` and `shift` | `release-6` |
-| hold at SS | 0 ps | at least slice +6.2 ps and ECO top +8.0 ps in sign-off (its worst hold over every corner); flat not judged at SS in release 1.2; release 2.0's estimate with the top at global routing +5.7 ps in `func`, +6.9 ps in `shift` | `release-6`, `flat-grt-1` |
+| hold at SS | 0 ps | release 1.2: at least slice +6.2 ps and ECO top +8.0 ps in sign-off (the worst hold over every corner), flat not judged at SS; release 2.0: slice +15.4 ps in sign-off, top not yet signed off, flat estimate with the top at global routing +5.7 ps in `func` and +6.9 ps in `shift` | `release-6`, `release-8`, `flat-grt-1` |
 | rate from `OPERATIONS` and `CYCLES` over AXI4-Lite | at least 2.4 a cycle | 2.733 (bench's own count 2.734) | bench `test=workload` |
 | clock slew at TT, port-register skew | 60 ps, 55.6 ps | slice 38.3 ps and 20.2 ps; ECO top 53.4 ps, release 1.1's top 43.5 ps and 42.4 ps | `release-6`, `release-5` |
 | load throughput, random cache hits on four ports | at least 2.4 a cycle | 2.734 | bench `test=workload` |
