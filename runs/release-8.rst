@@ -53,7 +53,10 @@ cells; +1.1 ps setup and +5.1 ps hold after repair, no overflow), and waited the
 final database, since the two routers need more memory together than the machine has. Its detailed
 route started at 10:55 and ended at 12:26 (1 h 31 min, peak 41.8 GB). The ECO stage started from
 its final database with setup at -26.8 ps and hold at -12.0 ps against the slices' models, replaced
-41 slow drivers and rerouted 591 nets in its first round.
+41 slow drivers and rerouted 591 nets in its first round. Its first reroute stopped on a pin
+without access points (DRT-1231), and the stage routed every net again from the guides, which left
+82 router violations after 13 passes; the stage was still running (its next round) when the working
+session ended, which stopped the run. It goes on in the same build folder at 725fd7b.
 
 Flat timing ahead of the top's route
 ------------------------------------
