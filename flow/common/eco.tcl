@@ -31,10 +31,13 @@ proc clean {} {
 # The router's third pass after an ECO of the slice stopped on a scan flop's pin without access points
 # (DRT-1231), on a pin that the ECO had not touched: u_queue/g_field[29].hash_q[9]$_DFF_P_/SE in
 # slice-run-3 and u_queue/g_field[9].addr_q[9]$_DFF_P_/SE in slice-run-4, and the top's first pass on
-# two response crossbar flops' SE pins in turn (top-run-5). Rerouting with only the passes that finished
-# left 898 violations (slice-run-4), and freeing the failing pin's cell left 238 where the flow's route
-# had left 16 (top-run-5). Every signal wire is then destroyed and the whole design routed again from the
-# global router's guides, with the flow's own number of passes.
+# two response crossbar flops' SE pins in turn (top-run-5), and on an L2 arbiter flop's SE pin in
+# release-8. Rerouting with only the passes that finished left 898 violations (slice-run-4), and freeing
+# the failing pin's cell left 238 where the flow's route had left 16 (top-run-5). Destroying every signal
+# wire and routing the whole top again from the guides left 82 violations after 13 passes in the spine's
+# centre, where the flow's own route had left none (release-8). The wires of the failing pin's net are
+# therefore destroyed and the same passes run again, for up to three pins in turn; only then is every
+# signal wire destroyed and the whole level routed again with the flow's own number of passes.
 proc destroy_signal_wires {} {
     set destroyed 0
     foreach net [[ord::get_db_block] getNets] {
@@ -46,9 +49,31 @@ proc destroy_signal_wires {} {
     puts "eco: wires of $destroyed nets destroyed"
 }
 
+# The router names the pin as the database does, with its cell's full name before the last '/'.
+proc destroy_pin_net_wires {pin} {
+    set block [ord::get_db_block]
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+        return 0
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: wires of [$net getName] destroyed"
+    return 1
+}
+
 proc route {report} {
     set passes $::env(ECO_ROUTE_PASSES)
-    for {set attempt 1} {true} {incr attempt} {
+    set pins {}
+    set whole 0
+    while {true} {
         # the router's last pass is numbered from 0
         set arguments [list -output_drc $report -droute_end_iter [expr {$passes - 1}] -verbose 1]
         foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
@@ -63,12 +88,18 @@ proc route {report} {
         if {!$failed} {
             break
         }
-        if {$attempt == 2 || ![regexp {DRT-1231\] Pin (\S+) does not have} $output -> pin]} {
+        if {$whole || ![regexp {DRT-1231\] Pin (\S+) does not have} $output -> pin]} {
             error $message
+        }
+        if {[llength $pins] < 3 && [lsearch -exact $pins $pin] < 0 && [destroy_pin_net_wires $pin]} {
+            puts "eco: route stopped on $pin without access points (DRT-1231), routing its net again"
+            lappend pins $pin
+            continue
         }
         puts "eco: route stopped on $pin without access points (DRT-1231), routing every net again"
         destroy_signal_wires
         set passes [expr {$::env(DETAILED_ROUTE_END_ITERATION) + 1}]
+        set whole 1
     }
     set channel [open $report]
     set violations [llength [regexp -all -inline {violation type:} [read $channel]]]
