@@ -42,6 +42,7 @@ COMMITTED_VIEW_FILES = $(addprefix $(COMMITTED_VIEWS)/,$(VIEW_NAMES))
 TOP_WORK = $(FLOW_WORK)/lsq_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/lsq_top/base
 TOP_ECO = $(TOP_WORK)/results/asap7/lsq_top/eco
+TOP_ECO2 = $(TOP_WORK)/results/asap7/lsq_top/eco2
 TOP = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/lsq_top/config.mk WORK_HOME=$(TOP_WORK) \
 	LSQ_SDC=constraints/lsq_top.func.sdc SLICE_VIEWS=$(COMMITTED_VIEWS) SLICE_GDS=$(SLICE_WORK)/final.gds LSQ_FLOW=1
 
@@ -234,8 +235,25 @@ $(TOP_ECO)/6_final.odb: $(STAMPS)/top_eco | $(TOP_RESULTS)/6_final.odb
 	$(TOP) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 
-$(TOP_WORK)/final.odb: $(TOP_ECO)/6_final.odb
-	for file in odb gds v spef sdc; do cp $(TOP_ECO)/6_final.$$file $(TOP_WORK)/final.$$file; done
+# A second pass of the same ECO script repairs what the first pass's reroute left: release-8's first
+# pass ended at -6.6 ps of setup on its extracted wires, where its repair had read +4.8 ps on the
+# global router's estimate. A second round in the first pass's session stopped in repair_design on a
+# net whose global route no longer reached its pins (RSZ-0074, top-run-6), so the second pass runs in
+# a session of its own and starts from the first pass's final database, SDC and extracted parasitics,
+# as the first starts from the flow's. Its reports and logs are those of the variant eco2.
+$(STAMPS)/top_eco2: $(STAMPS)/top_eco FORCE
+	$(call stamp,$(STAMPS)/top_eco)
+
+$(TOP_ECO2)/6_final.odb: $(STAMPS)/top_eco2 | $(TOP_ECO)/6_final.odb
+	mkdir -p $(TOP_ECO2)
+	for file in odb sdc spef; do cp $(TOP_ECO)/6_final.$$file $(TOP_ECO2)/6_final.$$file; done
+	$(TOP) FLOW_VARIANT=eco2 ECO_RESULTS=$(TOP_ECO2) RUN_LOG_NAME_STEM=7_eco run RUN_SCRIPT=flow/lsq_top/eco.tcl
+	test -s $(TOP_ECO2)/6_1_fill.odb
+	$(TOP) FLOW_VARIANT=eco2 do-6_report do-gds
+	cp $(TOP_ECO2)/6_1_fill.sdc $(TOP_ECO2)/6_final.sdc
+
+$(TOP_WORK)/final.odb: $(TOP_ECO2)/6_final.odb
+	for file in odb gds v spef sdc; do cp $(TOP_ECO2)/6_final.$$file $(TOP_WORK)/final.$$file; done
 
 # floorplan and scan targets
 CHECK = openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl
