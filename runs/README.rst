@@ -661,13 +661,13 @@ table give the tool's lines, the diagnosis and what followed.
      - slice 38,462 with 612 spares; top 765 spares
      - 140.7 x 117.9 um, 389.4 x 243.8 um
    * - ``release-8``
-     - both levels, release 2.0's run on commit 725fd7b (in progress)
-     - slice final database and views (equal to the committed ones, figures equal to ``release-7``); top global route, its detailed route under way
-     - slice +3.4 after its ECO stage; top +1.1 after repair at global route
+     - both levels, release 2.0's run, started at 725fd7b, final databases at 1f06c56
+     - final databases of both levels; SIGNOFF PASS at both levels (slice also under ``--release``)
+     - slice +3.4, top +3.3 in sign-off; flat +3.4 in ``func``
      - 0.0
-     - slice +6.0; top +5.1 after repair at global route
+     - sign-off at FF: slice +6.0, top +8.0; at SS: slice +15.4, top +12.8; flat at SS +5.9 (``func``), +6.8 (``shift``), at FF +4.8, +5.0
      - none at either level
-     - slice 0; top not yet routed
+     - 0 at both levels (the top's first ECO pass reported 82 markers of a stopped route, not in its database)
      - slice 612 spares; top 765 spares
      - 140.7 x 117.9 um, 389.4 x 243.8 um
    * - ``flat-grt-1``
