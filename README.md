@@ -12,40 +12,41 @@ spine, which is the top level's own logic (`lsq_top`).
 
 ![The routed top level: four slices in mirrored pairs, the spine between them, the monitor keep-out one third up the spine](runs/top_route.png)
 
-The picture is the floorplan of the routed top level of release 1.2, the counter ECO's top from the
-release run `release-6` (see `runs/`): slice outlines, the memories inside them, the spine's M7 strap
-pairs and the monitor keep-out over the placed cells, drawn from its databases and GDS by
+The picture is the floorplan of the routed top level of release 2.0 from its release run `release-8`
+(see `runs/`): slice outlines, the memories inside them, the spine's M7 strap pairs, the monitor
+keep-out and the spare-cell groups over the placed cells, drawn from its databases and GDS by
 `scripts/layout_geometry.py` and `scripts/layout_picture.py`; `runs/slice_route.png` is the slice of
 the same run.
 
 ## Status
 
-**Release 2.0 is in progress and is not signed off.** It is a base-layer revision built whole from
-its RTL: the counters `OPERATIONS` and `CYCLES` are part of the RTL and the bench, and both levels
-carry spare-cell groups (36 in the slice, 45 in the spine) for later fixes in metal only, as the
+**Release 2.0 is built and both levels give SIGNOFF PASS in its release run, but its sign-off
+under the release bars is not complete.** It is a base-layer revision built whole from its RTL: the
+counters `OPERATIONS` and `CYCLES` are part of the RTL and the bench, and both levels carry
+spare-cell groups (36 in the slice, 45 in the spine) for later fixes in metal only, as the
 specification's section Spare cells plans them and its review (SP-1 to SP-8) corrected them. Its
-first release run, `release-7` (commit d8ec0c0), ended unfinished when its build folder was lost with
-the machine. The release run `release-8` started at commit 725fd7b, whose flow, constraints and RTL are
-d8ec0c0's, from a clean checkout and an empty build folder and has not ended: the slice is final
-(setup +3.4 ps and hold +6.0 ps after its ECO stage, views equal to the committed ones), and the top
-had routed globally without overflow (+1.1 ps, +5.1 ps) and was in its detailed route. Neither level
-has been signed off in this run. Flat timing now judges hold at SS as well as at FF; on the final
-slice with the top at global routing (`flat-grt-1`, the top's parasitics estimated) it passes in every
-mode and corner, hold at SS +5.7 ps, but it has not yet run on the final databases of both levels. On
-the slice of `spare-trial-1`, every sign-off check passed once the tie nets were renamed, and the
-metal-only trial on that slice kept every base layer in sign-off's frozen check. The trial on the
-routed top waits for the run. CI passes (`ci-15`). The last signed-off release is 1.2, and the table below gives its figures.
+release run `release-8` started at commit 725fd7b from a clean checkout and an empty build folder and
+went on across two working sessions in the same build folder, at 73046ab and 1f06c56, whose changes
+touch only the ECO stages (the route after a pin without access points, and a second ECO pass at the
+top). On its final databases the slice gives SIGNOFF PASS, also under `--release`, and the top gives
+SIGNOFF PASS with `--record`; the top's `--release` run had not ended when this was written. Flat
+timing across both levels passes in every mode and corner, with hold judged at SS as well as at FF
+(hold at SS +5.9 ps in `func`, +6.8 ps in `shift`), and the project's scan shift, scan input, layout,
+spare, reset and counter wrap checks pass. Not yet run on this release: the metal-only trial on the
+routed top and `make handoff`. The run took longer than six hours. CI passes (`ci-15`). The last
+release signed off under the release bars at both levels is 1.2. The table gives release 2.0's
+figures from `release-8` (commit 1f06c56) where it has them, and release 1.2's where it does not.
 
 `signoff`, the installed sign-off command, alone decides SIGNOFF PASS. Every figure rests on the
 memories' typical-only views, so timing, power and IR figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | slice +3.8 ps, ECO top +5.0 ps in sign-off; flat +3.8 ps in `func` and +5,227.1 ps in `shift` | `release-6` |
-| hold at FF | 0 ps | slice +6.2 ps, ECO top +8.0 ps in sign-off; flat +1.1 ps in `func` and `shift` | `release-6` |
-| hold at SS | 0 ps | release 1.2: at least slice +6.2 ps and ECO top +8.0 ps in sign-off (the worst hold over every corner), flat not judged at SS; release 2.0: slice +15.4 ps in sign-off, top not yet signed off, flat estimate with the top at global routing +5.7 ps in `func` and +6.9 ps in `shift` | `release-6`, `release-8`, `flat-grt-1` |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.111 ns | release 2.0: slice +3.4 ps, top +3.3 ps in sign-off; flat +3.4 ps in `func` and +5,370.9 ps in `shift` | `release-8` |
+| hold at FF | 0 ps | release 2.0: slice +6.0 ps, top +8.0 ps in sign-off; flat +4.8 ps in `func` and +5.0 ps in `shift` | `release-8` |
+| hold at SS | 0 ps | release 2.0: slice +15.4 ps, top +12.8 ps in sign-off (the top against the slices' timing models); flat +5.9 ps in `func` and +6.8 ps in `shift`, slice to spine at least +9.4 ps | `release-8` |
 | rate from `OPERATIONS` and `CYCLES` over AXI4-Lite | at least 2.4 a cycle | 2.733 (bench's own count 2.734) | bench `test=workload` |
-| clock slew at TT, port-register skew | 60 ps, 55.6 ps | slice 38.3 ps and 20.2 ps; ECO top 53.4 ps, release 1.1's top 43.5 ps and 42.4 ps | `release-6`, `release-5` |
+| clock slew at TT, port-register skew | 60 ps, 55.6 ps | release 2.0: slice 42.0 ps and 22.0 ps; top 42.6 ps and 32.9 ps | `release-8` |
 | load throughput, random cache hits on four ports | at least 2.4 a cycle | 2.734 | bench `test=workload` |
 | cache-hit load latency, farthest slice | at most 11 cycles | 7 | bench `test=latency` |
 | arrival stage in one cycle | one cycle | worst setup slack at SS in sign-off on the arrival stage's endpoints (`u_queue/e3_*`) +3.9 ps | `release-5` |
@@ -54,15 +55,15 @@ memories' typical-only views, so timing, power and IR figures are estimates.
 | channels | at most 10 um | 7.85 um between north and south slices | `release-5` |
 | pins on the spine-facing edge only | slice east edge | 507 of 507 on the east edge, M4 and M6 | `ci-5` |
 | monitor keep-out | no cells, no M1 to M5 | 0 cells over the 29 x 29 um box; placement and routing blockages in place | `release-5` |
-| SLVT share | at most 25% | 1.3% of slice cells, 0.6% of the spine's own | `release-5` |
+| SLVT share | at most 25% | release 2.0: 1.2% of slice cells, 0.8% of the top's own | `release-8` |
 | static IR drop | 3% per rail (1% slice, 2% top) | slice VDD 0.67%, VSS 0.66%; top VDD 1.20%, VSS 1.17%, so at most 1.87% on one rail across both levels | `release-5` |
 | routing, DRC, LVS | clean | clean at both levels (sign-off's DRC on 195 of 975 windows; LVS traces metal and vias to the cells' pins, since the kit has no LVS deck) | `release-5` |
 | cells | about 110,000 | about 193,900 (4 x 37,705 in the slices and 43,054 of the spine's own, taps, buffers and memories included) | `release-5` |
 | line and branch coverage | 90% | 100% and 100% at both levels | `release-5` |
-| scan shift through every chain | every chain | 40 of 40 chains deliver on the final netlists of both levels; no control output is unknown after either reset | `release-6` |
-| mutants | sign-off's bar | passed at both levels | `release-6` |
-| spare cells | about 1.5 to 2% of each level's logic cells, every logic cell within reach | release 2.0's plan: slice 612 cells (1.88%), worst 45.9 um and 95th percentile 19.4 um to a group; spine 765 cells (2.19%), 27.0 um and 20.5 um | `release-7`, at global placement |
-| release run, from an empty build folder | within six hours | not met by release 1.2 on this machine (4 h 50 min to the top's database, then 1 h 44 min of ECO stage) | `release-6` |
+| scan shift through every chain | every chain | 40 of 40 chains deliver on the final netlists of both levels; no control output is unknown after either reset | `release-8` |
+| mutants | sign-off's bar | passed at both levels | `release-8` |
+| spare cells | about 1.5 to 2% of each level's logic cells, every logic cell within reach | slice 612 cells (1.88%), worst 44.9 um and 95th percentile 19.1 um to a group; spine 765 cells (2.19% at global placement), 26.9 um and 20.5 um, on the final databases | `release-8` |
+| release run, from an empty build folder | within six hours | not met: release 1.2 took 4 h 50 min to the top's database, then 1 h 44 min of ECO stage; release 2.0's run spanned two working sessions | `release-6`, `release-8` |
 
 The cell count is well over the requirement's estimate. The specification's sections on sizes give
 the reasons (the flip-flop predictor, the 16-to-1 crossbar payload, the response buffers that the
@@ -73,7 +74,7 @@ removed to move it. It stands in `signoff/pending` with its figure and cause.
 
 | release | commit | built by | state |
 |---|---|---|---|
-| 2.0 | 725fd7b (run `release-8`, not ended; `release-7` at d8ec0c0 ended unfinished) | `make signoff` | in progress: counters in the RTL, spare cells in both levels |
+| 2.0 | 1f06c56 (run `release-8`, started at 725fd7b; `release-7` at d8ec0c0 ended unfinished) | `make signoff` | SIGNOFF PASS at both levels, the top's `--release` run not yet ended: counters in the RTL, spare cells in both levels |
 | 1.2 | bd40c92 (run `release-6`); build it from 584a9e4 | `make release` in that commit | signed off: release 1.1 with the counter ECO on its routed top |
 | 1.1 | 0590e1f (run `release-5`) | `make signoff` in that commit | signed off |
 | 1.0 | 57903f6 (run `release-3`) | `make signoff` in that commit | not signed off: a short and a spacing fault to VSS at the spine's strap via stacks |
@@ -87,7 +88,7 @@ platform, Verilator, Icarus Verilog, OpenSTA and KLayout. `make model` also need
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what CI runs on every landing (about 15 minutes on 14 threads) |
-| `make slice-place`, `make top-place` | each level through placement; later stages are `-cts`, `-grt` (global routing with repair on its parasitics, where a run is judged before detailed routing), `-route`, `-finish` and `-eco`, the scripted ECO on the routed database (design, hold and setup repair, then a reroute of the changed nets) |
+| `make slice-place`, `make top-place` | each level through placement; later stages are `-cts`, `-grt` (global routing with repair on its parasitics, where a run is judged before detailed routing), `-route`, `-finish` and `-eco`, the scripted ECO on the routed database (design, hold and setup repair, then a reroute of the changed nets; at the top a second pass in a session of its own repairs what the first pass's reroute left) |
 | `make slice-views`, `make publish-views` | write the slice's abstract and timing models, and copy them to `views/` |
 | `make model` | the Murphi models of the block messages and of the slice pipeline |
 | `make bench` | the testbench on the RTL through `signoff` |
