@@ -1760,11 +1760,10 @@ Releases
 base-layer revision built whole in this way, holds the counters in its RTL and
 spare cells in both levels. Its release run ``release-8`` started at commit
 725fd7b and built its final databases at commit 1f06c56, whose changes from
-725fd7b touch only the ECO stages. On them both levels give SIGNOFF PASS, the
-slice also under ``--release``, and flat timing across both levels meets setup
-and hold at SS and hold at FF. The top's sign-off under ``--release``, the
-metal-only trial on the routed top and the hand-off are not yet done, so
-release 1.2 is the last release signed off under the release bars.
+725fd7b touch only the ECO stages. On them both levels give SIGNOFF PASS, also
+under ``--release``, and flat timing across both levels meets setup and hold
+at SS and hold at FF. The metal-only trial on the routed top and the hand-off
+are not yet done.
 
 Release 1.2 is release 1.1 with ``OPERATIONS`` and ``CYCLES`` added as an ECO
 on release 1.1's routed top, so that the slices, their views, every port and

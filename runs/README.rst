@@ -662,7 +662,7 @@ table give the tool's lines, the diagnosis and what followed.
      - 140.7 x 117.9 um, 389.4 x 243.8 um
    * - ``release-8``
      - both levels, release 2.0's run, started at 725fd7b, final databases at 1f06c56
-     - final databases of both levels; SIGNOFF PASS at both levels (slice also under ``--release``)
+     - final databases of both levels; SIGNOFF PASS at both levels, also under ``--release``
      - slice +3.4, top +3.3 in sign-off; flat +3.4 in ``func``
      - 0.0
      - sign-off at FF: slice +6.0, top +8.0; at SS: slice +15.4, top +12.8; flat at SS +5.9 (``func``), +6.8 (``shift``), at FF +4.8, +5.0

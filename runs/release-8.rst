@@ -201,9 +201,17 @@ Layout figures (``build/checks/layout_figures.txt``)::
 The pictures ``runs/top_route.png`` and ``runs/slice_route.png`` were drawn from this run's final
 databases and GDS by ``scripts/layout_geometry.py`` and ``scripts/layout_picture.py``.
 
+Top sign-off under the release bars
+-----------------------------------
+
+``signoff run signoff/lsq_top.toml --release --out build/signoff_release/lsq_top -j 14``, 19:43 to
+20:38, after the record run::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS lsq_top: 31 passed; not applicable: frozen, antenna, faults
+
 Not yet run
 -----------
 
-The top's sign-off with ``--release`` (started at 19:43 into ``build/signoff_release/lsq_top``), the
-metal-only trial on the routed top (``make spare-trial``; left out this session, since its router and
+The metal-only trial on the routed top (``make spare-trial``; left out this session, since its router and
 the sign-off runs would have needed more memory together than the machine has) and ``make handoff``.

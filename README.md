@@ -20,21 +20,19 @@ the same run.
 
 ## Status
 
-**Release 2.0 is built and both levels give SIGNOFF PASS in its release run, but its sign-off
-under the release bars is not complete.** It is a base-layer revision built whole from its RTL: the
+**Release 2.0 is built and both levels give SIGNOFF PASS in its release run, also under
+`--release`; its metal-only trial on the routed top and its hand-off are not yet done.** It is a base-layer revision built whole from its RTL: the
 counters `OPERATIONS` and `CYCLES` are part of the RTL and the bench, and both levels carry
 spare-cell groups (36 in the slice, 45 in the spine) for later fixes in metal only, as the
 specification's section Spare cells plans them and its review (SP-1 to SP-8) corrected them. Its
 release run `release-8` started at commit 725fd7b from a clean checkout and an empty build folder and
 went on across two working sessions in the same build folder, at 73046ab and 1f06c56, whose changes
 touch only the ECO stages (the route after a pin without access points, and a second ECO pass at the
-top). On its final databases the slice gives SIGNOFF PASS, also under `--release`, and the top gives
-SIGNOFF PASS with `--record`; the top's `--release` run had not ended when this was written. Flat
+top). On its final databases both levels give SIGNOFF PASS, with `--record` and under `--release`. Flat
 timing across both levels passes in every mode and corner, with hold judged at SS as well as at FF
 (hold at SS +5.9 ps in `func`, +6.8 ps in `shift`), and the project's scan shift, scan input, layout,
 spare, reset and counter wrap checks pass. Not yet run on this release: the metal-only trial on the
-routed top and `make handoff`. The run took longer than six hours. CI passes (`ci-15`). The last
-release signed off under the release bars at both levels is 1.2. The table gives release 2.0's
+routed top and `make handoff`. The run took longer than six hours. CI passes (`ci-15`). The table gives release 2.0's
 figures from `release-8` (commit 1f06c56) where it has them, and release 1.2's where it does not.
 
 `signoff`, the installed sign-off command, alone decides SIGNOFF PASS. Every figure rests on the
@@ -74,7 +72,7 @@ removed to move it. It stands in `signoff/pending` with its figure and cause.
 
 | release | commit | built by | state |
 |---|---|---|---|
-| 2.0 | 1f06c56 (run `release-8`, started at 725fd7b; `release-7` at d8ec0c0 ended unfinished) | `make signoff` | SIGNOFF PASS at both levels, the top's `--release` run not yet ended: counters in the RTL, spare cells in both levels |
+| 2.0 | 1f06c56 (run `release-8`, started at 725fd7b; `release-7` at d8ec0c0 ended unfinished) | `make signoff` | SIGNOFF PASS at both levels, also under `--release`; metal-only trial on the top and hand-off not yet done: counters in the RTL, spare cells in both levels |
 | 1.2 | bd40c92 (run `release-6`); build it from 584a9e4 | `make release` in that commit | signed off: release 1.1 with the counter ECO on its routed top |
 | 1.1 | 0590e1f (run `release-5`) | `make signoff` in that commit | signed off |
 | 1.0 | 57903f6 (run `release-3`) | `make signoff` in that commit | not signed off: a short and a spacing fault to VSS at the spine's strap via stacks |
